@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases through it.
+Each row gives the failing case, its severity, the fix that the specification now carries and
+the test or run that covers it. Runs named ``+test=NAME`` are testbench runs
+(:doc:`verification`). The status of each run is in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A step range taken from the undelayed gradient bound (μλ < 2) diverges, because each
+       correction reaches the weights two adapted blocks later. Stability then needs about
+       μλ < 0.6, and less at the 240-cycle bound.
+     - serious
+     - ``MU_MIN`` is derived from the delayed-update bound at the design's own loop delay and
+       writes below it are raised to it (specification, step size).
+     - ``+test=mu_max`` at ``MU`` = ``MU_MIN``, closed loop; ``model/step_bound.py``
+   * - R2
+     - Each partition waited about 21 cycles for the forward read of every error bin and held
+       about 970 flip-flops of gradients.
+     - minor
+     - The top delays the error ahead of its transform so that every bin reaches the partitions
+       in step with the forward read (``ERROR_LATENCY`` = 188).
+     - RTL assertions on the error's arrival phase and on the 240-cycle loop bound, active in
+       every run
+   * - R3
+     - One 32-point module for both directions gives (−1)\ :sup:`n` in place of
+       W32\ :sup:`−n` for a lone bin 2.
+     - minor
+     - Two modules, ``eqc_fft32_dif`` and ``eqc_ifft32_dit``, with the algorithms given stage by
+       stage in the specification.
+     - unit bench ``tb/eqc_fft32_tb.sv``: an impulse in every bin and random blocks against the
+       model
+   * - R4
+     - The idle gate closed 96 cycles after the last valid sample while errors were still
+       returning, so writes were lost and a slot stayed pending.
+     - serious
+     - The gate closes only with 96 invalid cycles, no slot flag set, no clean block in the
+       forward pipeline and an empty update pipeline.
+     - ``+test=fade_phase``: fades starting in every cycle of the 64-cycle adapted period,
+       symbols compared with the model after every wake-up
+   * - R5
+     - Parity and slot pointer on the gated clock inverted after a fade of an odd number of
+       blocks, pairing X of one block with E of the next.
+     - serious
+     - Frame bus with ``frame_adapt`` and ``frame_slot``, ``err_slot`` with the error, phase
+       and slot reloaded from every frame.
+     - ``+test=fade_blocks``: fades of an odd and of an even number of blocks
+   * - R6
+     - A core reset during a read acknowledged cleared data; ``reg_rdata`` on ``clk`` could not
+       meet its budget on ``reg_clk``.
+     - serious
+     - Read data captured in ``reg_clk`` flip-flops before ``reg_ack``; a synchronized
+       core-in-reset flag holds ``reg_ack`` low; ``rst_n`` at least 48 cycles.
+     - ``+test=registers``: ``rst_n`` in each cycle of a read and of a write handshake
+   * - R7
+     - Weight initialization and the update share the write ports, so bins were lost or came
+       back as the old weight plus one step.
+     - serious
+     - Initialization takes one frame-aligned block on the update's schedule, suppresses the
+       update's writes and clears every slot flag; a command during a fade is held.
+     - ``+test=enables_init``: initialization during adaptation and during a fade
+   * - R8
+     - With every aperture invalid at power-up the top's gate closed in the first reset cycle
+       and ``sym_valid`` stayed unknown.
+     - serious
+     - Every clock gate is held open during its domain's reset; ``sym_valid`` is an ungated
+       flip-flop.
+     - four-state simulation ``tests/xcheck.sh``
+   * - R9
+     - The soft output was estimated to miss 550 ps by charging the clock latency to the
+       output path.
+     - minor
+     - Budgets count from the mean clock arrival; ``clk`` enters between ``u_ap1`` and
+       ``u_ap2`` with a target insertion delay of about 300 ps.
+     - sign-off timing of ``sym_*`` in mode ``func`` at both corners; flat skew report
+   * - R10
+     - The request was synchronized in about 2.2 ns while ``reg_wdata`` may arrive 4.0 ns
+       after the ``reg_clk`` edge, so the core could write old data.
+     - serious
+     - All five register port inputs are registered on ``reg_clk``; the core takes the
+       registered fields after the synchronized request.
+     - sign-off timing of ``reg_*`` and the crossings check; ``+test=registers``
+   * - R11
+     - With all apertures faded the frame stations were gated, so a returning aperture saw no
+       frame and the top never woke.
+     - serious
+     - Frame and configuration stations on the ungated clock; the top wakes on any
+       ``ap_active``.
+     - ``+test=fade_blocks``: all apertures faded for over 1,000 cycles and one returning
+   * - R12
+     - The partition sized at 54% before scan would land near 58% after it.
+     - serious
+     - The partition is sized from the placed, scan-inserted netlist.
+     - floorplan check in CI on the placed partition
+   * - R13
+     - Three top chains would be twice as long as a partition's.
+     - minor
+     - Seven core chains and one ``reg_clk`` chain at the top.
+     - scan shift simulation through every chain, with each chain's length
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Nothing aligns the training generator with the received symbols. A seed written through
+       the asynchronous port starts the sequence at an arbitrary point, far outside the ±8
+       symbols that the taps can absorb, and LMS then drives the weights towards zero.
+     - serious
+     - ``TRAIN_SLIP`` moves the generator by a signed number of symbols and the specification
+       gives an acquisition search on the windowed ``ERROR_POWER`` with adaptation off.
+     - ``+test=acquire``: the transmitter starts about 100 symbols off, the search finds the
+       phase and training converges
+   * - S2
+     - The training generator sat in the gated slicer, so after a long fade it was thousands of
+       symbols behind the transmitter, and a seed written during a fade was lost.
+     - serious
+     - The generator and its command flags are on the ungated clock and advance every two
+       cycles whether or not any leg is valid.
+     - ``+test=fade_blocks`` (1,000-cycle fade of every aperture, training resumes in step)
+   * - S3
+     - ``sym_valid`` during a full fade was not defined, so a decoder that counts symbols could
+       lose its frame alignment.
+     - minor
+     - ``sym_valid`` keeps its two-cycle cadence from symbol 0 until the next core reset, and
+       symbols of a block without a valid leg are zero.
+     - ``+test=fade_blocks`` and ``+test=idle``: every symbol is compared by its index
+   * - S4
+     - A slot's clean flag survived clock gating, and a later error with the same ``err_slot``
+       updated all 64 weights from an unrelated block.
+     - serious
+     - A slot's flag is cleared when its last odd bin is updated, and the gate closes only with
+       every flag clear.
+     - ``+test=fade_phase`` and the RTL assertion that no slot is written while pending

@@ -24,7 +24,7 @@ package eqc_pkg;
   localparam int WEIGHT_READ_LATENCY = 56;
   localparam int ERROR_LATENCY = 188;
   localparam int UPDATE_BLOCK_LAG = 4;
-  localparam int SYM_LATENCY = 128;
+  localparam int SYM_LATENCY = 120;
 
   // adaptation
   localparam int MU_MIN = 2;

@@ -1,0 +1,25 @@
+#!/bin/sh
+set -eu
+
+cd "$(dirname "$0")/.."
+simulator=${FOUR_STATE_SIM:?"FOUR_STATE_SIM must name the four-state simulator command, see tools/tools.mk"}
+
+work=$(mktemp -d "${TMPDIR:-/tmp}/xcheck.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+
+# packages first, then the design, the memory and clock gate models and the bench
+ls rtl/*_pkg.sv > "$work/files.f"
+ls rtl/*.sv | grep -v '_pkg\.sv$' >> "$work/files.f"
+ls rtl/models/*.sv >> "$work/files.f"
+echo tb/eqc_xcheck_tb.sv >> "$work/files.f"
+
+status=0
+$simulator -f "$work/files.f" --top eqc_xcheck_tb > "$work/xcheck.log" 2>&1 || status=$?
+cat "$work/xcheck.log"
+
+verdict=$(grep -v '^[[:space:]]*$' "$work/xcheck.log" | grep -v 'warning' | tail -n 1)
+if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
+  echo "xcheck failed (exit status $status)"
+  exit 1
+fi
+echo "xcheck passed"

@@ -1,0 +1,3 @@
+# legal placement for the checks
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v

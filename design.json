@@ -76,7 +76,8 @@
       "+test=idle",
       "+test=acquire",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

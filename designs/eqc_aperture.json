@@ -65,7 +65,8 @@
       "+test=idle",
       "+test=acquire",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

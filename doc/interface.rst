@@ -150,7 +150,8 @@ enters as zero. Block b's new sample n is taken at edge 9 + 32 b + n after reset
 ``sym_valid`` is high in every second cycle from symbol 0 on and carries symbol j, kept sample
 2 (j mod 16) of block j div 16. Symbols of a block without a valid leg are zero. The cadence
 continues through fades, so a decoder that counts ``sym_valid`` keeps its position.
-``sym_valid`` is low during ``rst_n`` and until symbol 0.
+``sym_valid`` stays low after a core reset until symbol 0. How soon the reset clears it is given
+under Resets.
 
 Register port
 -------------
@@ -305,7 +306,25 @@ Resets
 While ``rst_n`` is low no sample is taken, ``sym_valid`` is low and no register request is
 acknowledged. After ``rst_n`` the weights of every partition are initialized in the first block
 that partition takes awake, the register bank holds its reset values and block 0 starts as
-above.
+above. A reset reaches the outputs within the bounds below, where an edge "of" a reset is a rising
+clock edge at which that reset input is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - output
+     - bound
+   * - ``rst_n``
+     - ``sym_valid``
+     - low after the first ``clk`` edge of the reset, until symbol 0 after it
+   * - ``rst_n``
+     - ``reg_ack``
+     - raised by no ``reg_clk`` edge of the reset. An acknowledge raised by the last edge before
+       ``rst_n`` falls stands, with the data of a read carried out before the reset.
+   * - ``reg_rst_n``
+     - ``reg_ack``
+     - low as soon as ``reg_rst_n`` falls, without a clock edge, until the reset ends
 
 A register access and ``rst_n``:
 

@@ -130,13 +130,13 @@ class Case:
             if index + 1 < len(self.epochs):
                 events.append((start + epoch.reset_at, OP_RESET, 0, CORE_RESET))
 
+            # sym_valid is low from the first edge of a core reset, so every earlier symbol is seen
             for j, (soft_real, soft_imag) in enumerate(core.symbols):
                 launch = symbol_edge(j, latency)
-                if epoch.reset_at is not None and launch > epoch.reset_at + 4:
+                if epoch.reset_at is not None and launch >= epoch.reset_at:
                     break
-                compared = epoch.reset_at is None or launch <= epoch.reset_at - 6
                 word = (soft_real & 0xFF) << 8 | (soft_imag & 0xFF)
-                word |= (1 << 16) if compared else 0
+                word |= 1 << 16
                 word |= (1 << 19) if j == 0 else 0
                 expected.append(word)
             self.results.append((epoch, core, clipped))
@@ -371,10 +371,21 @@ def case_fade_blocks(constants):
 
 def case_enables_init(constants):
     case = Case("enables_init", constants)
-    case.description = ("``AP_ENABLE`` changes, ``WEIGHT_INIT`` while adapting, in a short "
-                        "fade and in a fade with the gate closed")
+    case.description = ("``CTRL.TRAIN`` switched with the training sequence off, ``AP_ENABLE`` "
+                        "changes, ``WEIGHT_INIT`` while adapting, in a short fade and in a fade "
+                        "with the gate closed")
     epoch = case.epoch(288, nominal(71), 71)
-    epoch.write(1, MU, constants["MU_MIN"])
+
+    # With adaptation off and the training sequence 15 symbols off, training and decisions give
+    # different errors, so the first window's error power shows the block at which TRAIN applies.
+    # Block 0 has no valid leg, so its error is the same either way.
+    epoch.write(1, CTRL, 0x0)
+    epoch.write(6, MU, constants["MU_MIN"])
+    epoch.write(11, TRAIN_SLIP, 15)
+    epoch.write(16, CTRL, 0x2)
+    epoch.read(window_read_edge(constants, 255), ERROR_POWER)
+    epoch.write(27, TRAIN_SLIP, -15 & 0x1F)
+    epoch.write(32, CTRL, 0x3)
 
     # enables changed while adapting
     epoch.write(40, AP_ENABLE, 0x5F)
@@ -397,38 +408,141 @@ def case_enables_init(constants):
     return case
 
 
-def case_saturation(constants, level):
+LEG_MAX = (1 << 13) - 1
+LEG_TARGETS = (LEG_MAX, -LEG_MAX - 1, LEG_MAX + 1, -LEG_MAX - 2)
+
+# blocks of the saturation case: a full-scale constant, then constants whose leg lands one step
+# inside or outside the leg range. Each fills two blocks, so the second is all constant.
+TONE_BLOCK = 160
+INSIDE_BLOCKS = (183, 185)
+OUTSIDE_BLOCKS = (192, 210)
+
+
+def constant_block(value, step, count):
+    # the constant, with the step added to every 32nd sample; bin 0 is then 64 value + 2 step,
+    # and every other even bin 2 step, so a leg can be set to the exact unit
+    real = np.full(count, value[0], dtype=np.int64)
+    imag = np.full(count, value[1], dtype=np.int64)
+    real[0::32] += step[0]
+    imag[0::32] += step[1]
+    return real, imag
+
+
+def saturation_schedule(constants, level, boundary):
     case = Case("saturation", constants)
     case.description = ("one enabled aperture trained to large weights, full-scale input on "
-                        "it and on a disabled one, ``SATURATION`` read and cleared")
+                        "it and on a disabled one, legs one step inside and outside the leg "
+                        "range, ``SATURATION`` read and cleared")
     case.saturates = True
     apertures = channel.make_apertures(seed=81)
     for aperture in apertures:
         aperture.taps = np.array([0.0, 1.0, 0.2, 0.0])
         aperture.taps /= np.linalg.norm(aperture.taps)
     source = channel.Channel(apertures=apertures, amplitude=60, seed=81)
-    epoch = case.epoch(224, source, 81)
+    epoch = case.epoch(240, source, 81)
     epoch.write(1, MU, constants["MU_MIN"])
     epoch.write(7, AP_ENABLE, 0x01)
     epoch.write(150, CTRL, 0x2)
 
+    def constant(apertures, block, value, step, blocks):
+        def edit(real, imag, base):
+            first = 32 * block - base
+            part = constant_block(value, step, 32 * blocks)
+            for aperture in apertures:
+                real[aperture, first:first + 32 * blocks] = part[0]
+                imag[aperture, first:first + 32 * blocks] = part[1]
+        epoch.edits.append(edit)
+
     # full-scale constant on apertures 0 and 3 (3 is disabled and must not report)
-    first = 32 * 160
-    length = 32 * 6
-
-    def tone(real, imag, base):
-        for aperture in (0, 3):
-            real[aperture, first - base:first - base + length] = level[0]
-            imag[aperture, first - base:first - base + length] = level[1]
-
-    epoch.edits.append(tone)
+    constant((0, 3), TONE_BLOCK, level, (0, 0), 6)
     epoch.read(block_read_edge(156), SATURATION)
     epoch.read(block_read_edge(176), SATURATION)
     epoch.write_at(block_edge(182) + 5, SATURATION, 0x09)
+    if boundary is None:
+        return case
+
+    # legs of 8191 and -8192 leave SATURATION clear, 8192 and -8193 set it
+    inside_high, inside_low, outside_high, outside_low = boundary
+    constant((0,), INSIDE_BLOCKS[0], *inside_high, 2)
+    constant((0,), INSIDE_BLOCKS[1], *inside_low, 2)
     epoch.read(block_read_edge(190), SATURATION)
-    epoch.write(198, CTRL, 0x3)
-    epoch.read(block_read_edge(210), SATURATION)
+    constant((0,), OUTSIDE_BLOCKS[0], *outside_high, 2)
+    epoch.read(block_read_edge(201), SATURATION)
+    epoch.write_at(block_edge(207) + 5, SATURATION, 0x01)
+    constant((0,), OUTSIDE_BLOCKS[1], *outside_low, 2)
+    epoch.read(block_read_edge(219), SATURATION)
+    epoch.write(226, CTRL, 0x3)
+    epoch.read(block_read_edge(236), SATURATION)
     return case
+
+
+def block_legs(weights, value, step):
+    real, imag = constant_block(value, step, 32)
+    (even_i, even_q), (odd_i, odd_q) = model.forward(real, imag, real, imag)
+    legs = []
+    for x_i, x_q, w_i, w_q in ((even_i, even_q, weights[0], weights[1]),
+                               (odd_i, odd_q, weights[2], weights[3])):
+        legs.append(model.rnd(x_i * (w_i >> 5) - x_q * (w_q >> 5), 17))
+        legs.append(model.rnd(x_i * (w_q >> 5) + x_q * (w_i >> 5), 17))
+    return np.concatenate(legs)
+
+
+def boundary_constants(constants, level):
+    # weights of aperture 0, frozen since adaptation stopped
+    trial = saturation_schedule(constants, level, None)
+    epoch = trial.epochs[0]
+    epoch.blocks = INSIDE_BLOCKS[0]
+    epoch.count = 32 * epoch.blocks
+    epoch.valid = epoch.valid[:, :epoch.count]
+    trial.build()
+    weights = [int(part[0][0]) >> 5 for part in trial.results[0][1].weights[:2]]
+    full = [part[0] for part in trial.results[0][1].weights]
+
+    # the I leg of bin 0 for every constant and step
+    levels = np.arange(-128, 128)
+    steps = np.arange(-16, 16)
+    value_i, value_q = (grid.ravel() for grid in np.meshgrid(levels, levels, indexing="ij"))
+    step_i, step_q = (grid.ravel() for grid in np.meshgrid(steps, steps, indexing="ij"))
+    bin_i = 64 * value_i[:, None] + 2 * step_i[None, :]
+    bin_q = 64 * value_q[:, None] + 2 * step_q[None, :]
+    leg_i = model.rnd(bin_i * weights[0] - bin_q * weights[1], 17)
+    leg_q = model.rnd(bin_i * weights[1] + bin_q * weights[0], 17)
+    cost = (np.abs(value_i) + np.abs(value_q))[:, None] + (np.abs(step_i) + np.abs(step_q))[None, :]
+    sample_i = value_i[:, None] + step_i[None, :]
+    sample_q = value_q[:, None] + step_q[None, :]
+    usable = (sample_i >= -128) & (sample_i <= 127) & (sample_q >= -128) & (sample_q <= 127)
+    usable &= (leg_q >= -LEG_MAX - 1) & (leg_q <= LEG_MAX)
+
+    chosen = []
+    for target in LEG_TARGETS:
+        fits = usable & (leg_i == target)
+        if not fits.any():
+            raise RuntimeError(f"no constant gives a leg of {target}")
+        row, column = np.unravel_index(np.argmin(np.where(fits, cost, 1 << 30)), fits.shape)
+        value = (int(value_i[row]), int(value_q[row]))
+        step = (int(step_i[column]), int(step_q[column]))
+        legs = block_legs(full, value, step)
+        extreme = legs.max() if target > 0 else legs.min()
+        if extreme != target or legs.max() > max(target, LEG_MAX) or legs.min() < min(target, -LEG_MAX - 1):
+            raise AssertionError(f"constant {value} with step {step} does not give a leg of {target}")
+        chosen.append((value, step))
+    return tuple(chosen)
+
+
+def case_saturation(constants, level):
+    boundary = boundary_constants(constants, level)
+    case = saturation_schedule(constants, level, boundary)
+    case.notes.append(f"boundary constants {boundary}")
+    return case
+
+
+def check_boundary(case):
+    core = case.results[0][1]
+    saturated = {block for block, history in enumerate(core.history) if history["saturated"][0]}
+    inside = set(range(INSIDE_BLOCKS[0], INSIDE_BLOCKS[1] + 3))
+    outside = {OUTSIDE_BLOCKS[0] + 1, OUTSIDE_BLOCKS[1] + 1}
+    if saturated & inside or not outside <= saturated:
+        raise AssertionError(f"saturation: boundary legs saturate in blocks {sorted(saturated)}")
 
 
 def case_idle(constants):
@@ -543,6 +657,7 @@ def saturating_level(constants):
         core = case.results[0][1]
         if any(history["saturated"][0] for history in core.history) and \
                 not any(history["saturated"][3] for history in core.history):
+            check_boundary(case)
             return case
     raise RuntimeError("no full-scale level saturates a leg")
 
@@ -643,9 +758,9 @@ The generator places every event so that its outcome is certain:
   its first E0 is edge {FIRST_RESET}. A later core reset lasts {CORE_RESET} cycles.
 * Symbol 16 b + i is taken to be launched at edge E0 + 9 + 32 b + ``SYM_LATENCY`` + 2 i. A run
   ends two edges after the launch of its last listed symbol.
-* Before a core reset at edge g the symbols launched up to edge g − 6 are compared. Those
-  launched from g − 5 to g + 4 are listed but not compared, and the next epoch starts at the
-  following word with bit 19 set.
+* Before a core reset at edge g every symbol launched up to edge g − 1 is listed and compared,
+  because ``sym_valid`` is low from the first edge of the reset. The next epoch starts at the
+  following word, its symbol 0, with bit 19 set.
 * Configuration writes are placed at a block start T\ :sub:`b`, so they apply from block
   b + 1. The write at E0, in the first cycle after a core reset, applies from block 1.
 * Register accesses are at least {SPACING} cycles apart. A read of the statistics lies at least

@@ -316,13 +316,16 @@ module eqc_aperture
 
   assign scan_out = '0;
 
+  // Each check below needs rst_n high at the start of its own look-back as well as now. Until the
+  // first reset has acted the partition state and the look-back are arbitrary, and a reset inside
+  // the look-back clears the pipelines that could raise the antecedent.
+
   // a weight read and write never meet on one address
-  always_ff @(posedge gated_clk) begin
-    if (rst_n && (even_write_enable || odd_write_enable)) begin
-      a_weight_ports: assert (weight_write_addr != read_addr)
-        else $error("weight read and write of address %0d in one cycle", read_addr);
-    end
-  end
+  a_weight_ports: assert property (
+    @(posedge gated_clk) disable iff (!rst_n)
+    $past(rst_n, UPDATE_DEPTH + 1) && (even_write_enable || odd_write_enable)
+    |-> weight_write_addr != read_addr
+  ) else $error("weight read and write of address %0d in one cycle", read_addr);
 
   // the delays below span whole blocks, which is the point of these two checks
   /* verilator lint_off TICKCOUNT */
@@ -330,14 +333,14 @@ module eqc_aperture
   // error arrival: first bin of a block at its fixed phase after an adapted frame, with that frame's slot
   a_error_phase: assert property (
     @(posedge clk) disable iff (!rst_n)
-    err_valid && (!$past(err_valid) || err_slot != $past(err_slot))
+    $past(rst_n, ERROR_LATENCY + 1) && err_valid && (!$past(err_valid) || err_slot != $past(err_slot))
     |-> $past(frame_start && frame_adapt, ERROR_LATENCY + 1) && $past(frame_slot, ERROR_LATENCY + 1) == err_slot
   ) else $error("error block at the wrong phase or slot");
 
   // adaptation loop: the even bin of position 0 is the first write corrected by a block's error
   a_loop_bound: assert property (
     @(posedge clk) disable iff (!rst_n)
-    even_write_enable && !odd_write_enable && weight_write_addr == '0
+    $past(rst_n, FRAME_TO_WRITE) && even_write_enable && !odd_write_enable && weight_write_addr == '0
     |-> $past(frame_start && frame_adapt, FRAME_TO_WRITE)
         && $past(frame_slot, FRAME_TO_WRITE) == $past(err_slot, UPDATE_DEPTH + 1)
         && FRAME_TO_WRITE - HALF_BINS + 1 <= LOOP_BOUND

@@ -274,12 +274,11 @@ module eqc_lms_update
   assign even_write_data = tag_init[DEPTH] ? {{WEIGHT_BITS{1'b0}}, centre} : {new_q, new_i};
   assign odd_write_data = tag_init[DEPTH] ? {-centre, {WEIGHT_BITS{1'b0}}} : {new_q, new_i};
 
-  // a slot is never overwritten while its update is pending
-  always_ff @(posedge clk) begin
-    if (rst_n && store_enable) begin
-      a_slot_free: assert (!slot_flag[store_slot])
-        else $error("spectra slot %0d written while its update is pending", store_slot);
-    end
-  end
+  // a slot is never overwritten while its update is pending; judged only where rst_n was also high
+  // a pipeline depth earlier, so that no state from before the first reset is judged
+  a_slot_free: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(rst_n, DEPTH + 1) && store_enable |-> !slot_flag[store_slot]
+  ) else $error("spectra slot %0d written while its update is pending", store_slot);
 
 endmodule

@@ -25,14 +25,14 @@ module eqc_tb;
   // edge, counted from E0, at which the testbench samples sym_valid of symbol 0
   localparam int SYMBOL0_EDGE = SAMPLE0_EDGE + SYM_LATENCY + 1;
 
-  // The specification does not say how soon an asserted reset reaches the outputs. sym_valid
-  // is judged from the 9th clk edge of rst_n and reg_ack from the 3rd reg_clk edge of
-  // reg_rst_n. The minimum rst_n of four reg_clk periods is the time the core-in-reset flag
-  // needs to reach the port, so an acknowledge already on its way may still be seen at the
-  // 4th reg_clk edge of rst_n, and none after it.
-  localparam int RESET_SETTLE_EDGES = 8;
-  localparam int PORT_SETTLE_EDGES = 2;
-  localparam int ACK_HOLD_EDGES = 4;
+  // Reset bounds of the interface, counted in edges at which the reset input is low. The monitors
+  // sample before each edge, so a value launched at edge k is seen at edge k + 1. sym_valid is
+  // launched low at the first clk edge of rst_n. No reg_clk edge of rst_n raises reg_ack, so a
+  // rise can be seen only at the first one, launched before the reset. reg_rst_n clears reg_ack
+  // at once.
+  localparam int RESET_SETTLE_EDGES = 1;
+  localparam int PORT_SETTLE_EDGES = 0;
+  localparam int ACK_HOLD_EDGES = 1;
 
   // blocks 1 to 6 after a core reset are equalized with the centre taps alone
   localparam int CENTRE_TAP_BLOCKS = 6;
@@ -169,6 +169,7 @@ module eqc_tb;
   bit core_low [0:MAX_CYCLES-1];
   bit port_low [0:MAX_CYCLES-1];
   int event_count = 0;
+  int flagged_total = 0;
   int end_edge = 0;
   int last_release_edge = 0;
 
@@ -271,6 +272,7 @@ module eqc_tb;
     end
 
     markers = 0;
+    flagged_total = 0;
     for (int k = 0; k < MAX_SYMBOLS && !expected[k][20]; k++) begin
       if (expected[k][19]) begin
         markers++;
@@ -278,8 +280,12 @@ module eqc_tb;
         fail("expected.hex: the first symbol does not start a reset epoch");
         return;
       end
+      if (expected[k][16]) begin
+        flagged_total++;
+      end
     end
-    $display("case %s: %0d cycles, %0d events, %0d reset epochs", path, end_edge, event_count, markers);
+    $display("case %s: %0d cycles, %0d events, %0d reset epochs, %0d symbols to compare", path, end_edge,
+             event_count, markers, flagged_total);
   endfunction
 
   // samples
@@ -379,7 +385,7 @@ module eqc_tb;
   int steady_last_edge = -1;
   int steady_symbols = 0;
 
-  // symbols near a reset are listed without a compare flag, so only flagged ones must be seen
+  // an epoch must show at least as many symbols as its last flagged one needs
   function automatic void close_epoch();
     if (!epoch_open) begin
       return;
@@ -813,6 +819,9 @@ module eqc_tb;
       fail("register events are still open at the end of the run");
     end
     $display("%0d symbols compared in %0d reset epochs", compared_symbols, releases);
+    if (compared_symbols != flagged_total) begin
+      fail($sformatf("%0d of the %0d flagged symbols were compared", compared_symbols, flagged_total));
+    end
     if (name == "workload") begin
       throughput();
     end

@@ -23,3 +23,11 @@ libraries=$$($(call flow,$(1)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
 sources=$$($(call flow,$(1)) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'); \
 tools/equivalence.sh $(3) $(2) build/$(1)/equivalence build/$(1)/synth_stages $$libraries -- $$sources
 endef
+
+# the project's own checks: timing and power sessions in OpenROAD's Tcl, and simulations
+TIMER = $(LAYPNR) -threads $(NUM_CORES) -exit
+FOUR_STATE_SIM = $(POPPY) sim --threads $(NUM_CORES)
+GATE_SIM = $(POPPY) sim --threads $(NUM_CORES) -nospecify
+
+# an RTL run whose VCD also holds the memories and delay lines, which are unpacked arrays
+RTL_DUMP_SIM = $(POPPY) sim --threads $(NUM_CORES) +vcd_arrays

@@ -68,11 +68,68 @@ $(APERTURE)/place.done: $(APERTURE)/place.stamp
 	$(call flow,aperture) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-.PHONY: aperture-synth aperture-floorplan aperture-global-place aperture-place
+APERTURE_LAYOUT := flow/aperture/layout.mk flow/aperture/parasitics.tcl constraints/eqc_aperture.sdc
+
+$(APERTURE)/cts.stamp: $(APERTURE)/place.done FORCE
+	$(call stamp,$@,$(APERTURE)/place.stamp $(APERTURE_LAYOUT) flow/aperture/clock_prepare.tcl \
+	  flow/aperture/clock_finish.tcl)
+
+$(APERTURE)/cts.done: $(APERTURE)/cts.stamp
+	$(call flow,aperture) do-cts
+	touch $@
+
+$(APERTURE)/global_route.stamp: $(APERTURE)/cts.done FORCE
+	$(call stamp,$@,$(APERTURE)/cts.stamp $(APERTURE_LAYOUT))
+
+$(APERTURE)/global_route.done: $(APERTURE)/global_route.stamp
+	$(call flow,aperture) do-5_1_grt
+	touch $@
+
+$(APERTURE)/route.stamp: $(APERTURE)/global_route.done FORCE
+	$(call stamp,$@,$(APERTURE)/global_route.stamp $(APERTURE_LAYOUT) flow/aperture/route_prepare.tcl \
+	  flow/aperture/route_finish.tcl)
+
+$(APERTURE)/route.done: $(APERTURE)/route.stamp
+	$(call flow,aperture) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(APERTURE)/finish.stamp: $(APERTURE)/route.done FORCE
+	$(call stamp,$@,$(APERTURE)/route.stamp $(APERTURE_LAYOUT))
+
+$(APERTURE)/finish.done: $(APERTURE)/finish.stamp
+	$(call flow,aperture) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+$(APERTURE)/gds.done: $(APERTURE)/finish.done
+	$(call flow,aperture) do-gds
+	touch $@
+
+# Hand-off views. Each timing view is written in a session with its corner alone, from the constraints without
+# the driving cell, which the model would otherwise count into every arc.
+$(APERTURE)/views.stamp: $(APERTURE)/finish.done FORCE
+	$(call stamp,$@,$(APERTURE)/finish.stamp flow/scripts/block_views.tcl)
+
+$(APERTURE)/views.done: $(APERTURE)/views.stamp
+	sed '/set_driving_cell/d' constraints/eqc_aperture.sdc > $(APERTURE_RESULTS)/eqc_aperture_views.sdc
+	for corner in slow typical fast; do \
+	  $(call flow,aperture) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    VIEW_SDC=$(CURDIR)/$(APERTURE_RESULTS)/eqc_aperture_views.sdc || exit 1; \
+	done
+	touch $@
+
+.PHONY: aperture-synth aperture-floorplan aperture-global-place aperture-place aperture-cts aperture-global-route \
+  aperture-route aperture-finish aperture-gds aperture-views
 aperture-synth: $(APERTURE)/synth.done
 aperture-floorplan: $(APERTURE)/floorplan.done
 aperture-global-place: $(APERTURE)/global_place.done
 aperture-place: $(APERTURE)/place.done
+aperture-cts: $(APERTURE)/cts.done
+aperture-global-route: $(APERTURE)/global_route.done
+aperture-route: $(APERTURE)/route.done
+aperture-finish: $(APERTURE)/finish.done
+aperture-gds: $(APERTURE)/gds.done
+aperture-views: $(APERTURE)/views.done
 
 # top
 TOP := build/top
@@ -85,12 +142,119 @@ $(TOP)/synth.stamp: FORCE
 
 $(TOP)/synth.done: $(TOP)/synth.stamp
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
-	$(call synthesize,top) 2>&1 | tee $(TOP_LOGS)/1_2_synth.log
+	$(call synthesize,top) ADDITIONAL_LEFS= 2>&1 | tee $(TOP_LOGS)/1_2_synth.log
 	cp constraints/eqc_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	touch $@
 
-.PHONY: top-synth
+# The top is built against the routed partition's abstract, timing views and layout, where the partition's
+# flow leaves them. A new abstract or view redoes the top from its floorplan, and a new layout the merge.
+TOP_PARTITION_VIEWS := $(APERTURE_RESULTS)
+TOP_PARTITION_FILES := $(addprefix $(APERTURE_RESULTS)/,eqc_aperture.lef eqc_aperture_slow.lib \
+  eqc_aperture_typical.lib eqc_aperture_fast.lib)
+
+$(TOP)/views.stamp: FORCE
+	$(call stamp,$@,$(TOP_PARTITION_FILES))
+
+$(TOP)/views.done: $(TOP)/views.stamp
+	touch $@
+
+TOP_LAYOUT := flow/top/layout.mk flow/top/fastroute.tcl constraints/eqc_top.sdc
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.done $(TOP)/views.done FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP)/views.stamp $(TOP_CONFIG) $(TOP_LAYOUT) flow/top/floorplan.tcl \
+	  flow/top/stations.tcl flow/top/pdn.tcl flow/scripts/scan_swap.tcl tools/tools.mk)
+
+$(TOP)/floorplan.done: $(TOP)/floorplan.stamp
+	$(call flow,top) do-1_synth do-floorplan
+	touch $@
+
+$(TOP)/global_place.stamp: $(TOP)/floorplan.done FORCE
+	$(call stamp,$@,$(TOP)/floorplan.stamp flow/top/first_placement.tcl flow/top/pins.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/placement_checks.tcl)
+
+$(TOP)/global_place.done: $(TOP)/global_place.stamp
+	$(call flow,top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP)/place.stamp: $(TOP)/global_place.done FORCE
+	$(call stamp,$@,$(TOP)/global_place.stamp flow/scripts/export_placement.tcl)
+
+$(TOP)/place.done: $(TOP)/place.stamp
+	$(call flow,top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+TOP_ROUTING := flow/top/routing.mk flow/top/parasitics.tcl constraints/eqc_top.sdc
+
+$(TOP)/cts.stamp: $(TOP)/place.done FORCE
+	$(call stamp,$@,$(TOP)/place.stamp $(TOP_ROUTING) tools/repair_settings.tcl flow/top/clock_finish.tcl)
+
+$(TOP)/cts.done: $(TOP)/cts.stamp
+	$(call flow,top) do-cts
+	touch $@
+
+$(TOP)/global_route.stamp: $(TOP)/cts.done FORCE
+	$(call stamp,$@,$(TOP)/cts.stamp $(TOP_ROUTING))
+
+$(TOP)/global_route.done: $(TOP)/global_route.stamp
+	$(call flow,top) do-5_1_grt
+	touch $@
+
+# detailed routing on a thread count of its own, fixed so that its result repeats
+TOP_ROUTE_CORES ?= 8
+
+$(TOP)/route.stamp: $(TOP)/global_route.done FORCE
+	$(call stamp,$@,$(TOP)/global_route.stamp $(TOP_ROUTING))
+
+$(TOP)/route.done: $(TOP)/route.stamp
+	$(call flow,top) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP)/finish.stamp: $(TOP)/route.done FORCE
+	$(call stamp,$@,$(TOP)/route.stamp $(TOP_ROUTING) flow/top/final_report.tcl)
+
+$(TOP)/finish.done: $(TOP)/finish.stamp
+	$(call flow,top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+# the top's stream with the partition's merged in
+$(TOP)/gds.stamp: $(TOP)/finish.done FORCE
+	$(call stamp,$@,$(TOP)/finish.stamp $(APERTURE_RESULTS)/6_final.gds)
+
+$(TOP)/gds.done: $(TOP)/gds.stamp
+	$(call flow,top) do-gds
+	touch $@
+
+.PHONY: top-synth top-views top-floorplan top-global-place top-place top-cts top-global-route top-route \
+  top-finish top-gds top-picture top-routed-picture top-early-placed
 top-synth: $(TOP)/synth.done
+top-views: $(TOP)/views.done
+top-floorplan: $(TOP)/floorplan.done
+top-global-place: $(TOP)/global_place.done
+top-place: $(TOP)/place.done
+top-cts: $(TOP)/cts.done
+top-global-route: $(TOP)/global_route.done
+top-route: $(TOP)/route.done
+top-finish: $(TOP)/finish.done
+top-gds: $(TOP)/gds.done
+
+top-picture: $(TOP)/place.done
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/3_place.def IMAGE=$(TOP)/placement.png \
+	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef SUPPLIES=0 $(VIEWER) -no_init -no_splash -exit \
+	  flow/scripts/picture.tcl
+
+# the routed top, and a copy about 800 pixels wide for the documents
+top-routed-picture: $(TOP)/finish.done
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def IMAGE=$(TOP)/routed.png \
+	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef SUPPLIES=0 $(VIEWER) -no_init -no_splash -exit \
+	  flow/scripts/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def IMAGE=doc/images/top_routed.png RESOLUTION=0.57 \
+	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef SUPPLIES=0 $(VIEWER) -no_init -no_splash -exit \
+	  flow/scripts/picture.tcl
+
+# the top's constraints and taps on its placed layout, with the partition's views
+top-early-placed: $(TOP)/place.done
+	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.def --out build/signoff/top_early
 
 .PHONY: synth floorplan global-place place
 synth: aperture-synth top-synth
@@ -106,7 +270,7 @@ aperture-equivalence: $(APERTURE)/place.done
 aperture-early: $(APERTURE)/place.done
 	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --early $(APERTURE_RESULTS)/3_place.def
 
-top-early: $(TOP)/synth.done
+top-early: $(TOP)/synth.done $(TOP)/views.done
 	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v
 
 FLOORPLAN_CHECK = $(VIEWER) -no_init -no_splash -exit tests/check_floorplan.tcl
@@ -158,3 +322,135 @@ ci:
 clean:
 	rm -rf build/aperture build/top build/signoff
 FORCE:
+
+# Project checks: what the sign-off command does not measure, on the final layout of both levels. Each
+# check fails when an input is missing. CHECK_TOP_STAGE and CHECK_PARTITION_STAGE name an earlier stage
+# (3_place) for a look before the top is routed.
+CHECKS := build/checks
+CHECK_TOP_STAGE ?= 6_final
+CHECK_PARTITION_STAGE ?= 6_final
+CHECK_TOP = $(TOP_RESULTS)/$(CHECK_TOP_STAGE)
+CHECK_PARTITION = $(APERTURE_RESULTS)/$(CHECK_PARTITION_STAGE)
+
+# targets of the specification
+UTILIZATION_PCT := 54
+UTILIZATION_TOLERANCE_PCT := 2
+CHANNEL_UM := 12
+SLVT_PCT := 32
+SKEW_PS := 100
+IDLE_POWER_PCT := 15
+
+flow_variable = $(shell $(call flow,$(1)) print-$(2) 2> /dev/null | sed -n 's/^$(2): //p')
+LIBERTY_slow = $(call flow_variable,aperture,SLOW_LIB_FILES)
+LIBERTY_fast = $(call flow_variable,aperture,FAST_LIB_FILES)
+CHECK_LEFS = $(call flow_variable,aperture,SC_LEF) $(call flow_variable,aperture,ADDITIONAL_LEFS)
+FLAT_INPUTS = TOP=eqc_top PARTITION=eqc_aperture TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef \
+  PARTITION_NETLIST=$(CHECK_PARTITION).v PARTITION_SPEF=$(CHECK_PARTITION).spef SDC=constraints/eqc_top.sdc
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+# flat timing across both levels, one session for each mode and corner
+.PHONY: signoff-flat-timing
+signoff-flat-timing:
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do $(MAKE) --no-print-directory flat-session-$$session || failed=$$((failed + 1)); done; \
+	test $$failed -eq 0
+
+flat-session-%:
+	mkdir -p $(CHECKS)/flat/$*
+	$(FLAT_INPUTS) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  LIBERTY='$(LIBERTY_$(word 2,$(subst _, ,$*)))' OUT=$(CHECKS)/flat/$* \
+	  $(TIMER) signoff/scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat/$*/session.log
+
+# stations, layers and flat slack of every leg, from the flat timing sessions
+.PHONY: signoff-leg-table
+signoff-leg-table:
+	python3 signoff/scripts/leg_table.py --top eqc_top --partition eqc_aperture \
+	  --top-netlist $(CHECK_TOP).v --partition-netlist $(CHECK_PARTITION).v \
+	  --top-def $(CHECK_TOP).def --partition-def $(CHECK_PARTITION).def --lef $(CHECK_LEFS) \
+	  --setup $(CHECKS)/flat/func_slow/registers.tsv \
+	  --hold $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv \
+	  --output doc/leg_table.rst
+
+# skew and insertion delay across both levels, from the flat timing sessions
+.PHONY: signoff-clock-skew
+signoff-clock-skew:
+	python3 signoff/scripts/clock_skew.py --limit-ps $(SKEW_PS) \
+	  --sources $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_PARTITION).v $(CHECK_PARTITION).spef \
+	  --sessions $(FLAT_SESSIONS:%=$(CHECKS)/flat/%/registers.tsv)
+
+# partition utilization and the channels between the partitions
+.PHONY: signoff-partition-floorplan
+signoff-partition-floorplan:
+	python3 signoff/scripts/partition_floorplan.py --partition eqc_aperture --top-def $(CHECK_TOP).def \
+	  --partition-def $(CHECK_PARTITION).def --partition-config $(APERTURE_CONFIG) --lef $(CHECK_LEFS) \
+	  --utilization-pct $(UTILIZATION_PCT) --tolerance-pct $(UTILIZATION_TOLERANCE_PCT) --channel-um $(CHANNEL_UM)
+
+# SLVT share of the cells at each level
+.PHONY: signoff-threshold-mix
+signoff-threshold-mix:
+	python3 signoff/scripts/threshold_mix.py --limit-pct $(SLVT_PCT) \
+	  --netlist partition $(CHECK_PARTITION).v --netlist top $(CHECK_TOP).v
+
+# Standard-cell power of the idle run against the workload, each in the window that the testbench
+# prints. The RTL's register bits are carried onto the netlists' register outputs by name.
+POWER_SOURCES = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tb/eqc_tb_pkg.sv tb/eqc_tb.sv tests/power_dump.sv
+
+.PHONY: signoff-idle-power
+signoff-idle-power:
+	for file in $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_PARTITION).v $(CHECK_PARTITION).spef; do \
+	  test -r $$file || { echo "idle power: cannot read $$file"; exit 1; }; done
+	mkdir -p $(CHECKS)/power
+	for pair in workload:steady idle:idle; do \
+	  run=$${pair%:*}; window=$${pair#*:}; \
+	  $(RTL_DUMP_SIM) $(POWER_SOURCES) --top power_dump +test=$$run +vcd=$(CHECKS)/power/$$run.rtl.vcd \
+	    > $(CHECKS)/power/$$run.log 2>&1 || { cat $(CHECKS)/power/$$run.log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(CHECKS)/power/$$run.log || { echo "the $$run run did not pass"; exit 1; }; \
+	  set -- $$(sed -n "s/^FIGURE $${window}_start_ns //p; s/^FIGURE $${window}_end_ns //p" $(CHECKS)/power/$$run.log); \
+	  test $$# -eq 2 || { echo "the $$run run gave no window"; exit 1; }; \
+	  python3 signoff/scripts/activity_names.py --top eqc_top --partition eqc_aperture \
+	    --top-netlist $(CHECK_TOP).v --partition-netlist $(CHECK_PARTITION).v --lef $(CHECK_LEFS) \
+	    --vcd $(CHECKS)/power/$$run.rtl.vcd --scope power_dump/bench/dut --begin-ns $$1 --end-ns $$2 \
+	    --output $(CHECKS)/power/$$run.vcd || exit 1; \
+	  rm $(CHECKS)/power/$$run.rtl.vcd; \
+	done
+	$(FLAT_INPUTS) LIBERTY='$(LIBERTY_slow)' SCOPE=dut WORKLOAD_VCD=$(CHECKS)/power/workload.vcd \
+	  IDLE_VCD=$(CHECKS)/power/idle.vcd LIMIT_PCT=$(IDLE_POWER_PCT) OUT=$(CHECKS)/power \
+	  $(TIMER) signoff/scripts/idle_power.tcl 2>&1 | tee $(CHECKS)/power/session.log
+
+# a pattern through every scan chain of both levels in mode shift, on the netlists with the kit's cell models
+SCAN_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_CHAIN_LISTS = --top-chains $(TOP_RESULTS)/scan_chains.txt --partition-chains $(APERTURE_RESULTS)/scan_chains.txt \
+  --partitions 8
+
+.PHONY: signoff-scan-shift
+signoff-scan-shift:
+	for file in $(CHECK_TOP).v $(CHECK_PARTITION).v; do test -r $$file || { echo "scan shift: cannot read $$file"; exit 1; }; done
+	mkdir -p $(CHECKS)/scan
+	python3 signoff/scripts/cell_models.py --output $(CHECKS)/scan/cells.v $(SCAN_CELL_MODELS)
+	cycles=$$(python3 signoff/scripts/scan_shift.py --log /dev/null $(SCAN_CHAIN_LISTS) --cycles) && \
+	  $(GATE_SIM) $(CHECKS)/scan/cells.v rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_128x64.sv \
+	    $(CHECK_PARTITION).v $(CHECK_TOP).v tests/scan_shift_tb.sv --top scan_shift_tb +cycles=$$cycles \
+	    > $(CHECKS)/scan/shift.log 2>&1 || { tail -20 $(CHECKS)/scan/shift.log; exit 1; }
+	python3 signoff/scripts/scan_shift.py --log $(CHECKS)/scan/shift.log $(SCAN_CHAIN_LISTS)
+
+# four-state reset run: no control output unknown after reset
+.PHONY: signoff-xcheck
+signoff-xcheck:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' tests/xcheck.sh
+
+# every project check runs, and the last line counts them
+SIGNOFF_SCRIPTS := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-partition-floorplan \
+  signoff-threshold-mix signoff-idle-power signoff-scan-shift signoff-xcheck
+
+.PHONY: signoff-scripts
+signoff-scripts:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

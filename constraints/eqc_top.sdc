@@ -60,6 +60,16 @@ set_output_delay {*}$port -min 0 $response
 set test [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 350 $test
 set_input_delay {*}$core -min 0 $test
+if {$mode eq "flow"} {
+  # The flow times shift paths at the core clock. scan_en changes only at the shift clock's 10 ns period,
+  # so its paths get ten core cycles, and test_mode, which holds still in every mode, is not timed.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  set_false_path -from [get_ports test_mode]
+  # scan_en also reaches the register port's flip-flops, where the crossing's bound below would replace the
+  # ten core cycles with 1 ns counted from the core clock's arrival behind the tree
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
 
 # scan chains: bit 39 is the reg_clk chain, the others are core chains of the top and the partitions
 set core_scan_in {}
@@ -83,6 +93,10 @@ set_output_delay {*}$port -min 0 [get_ports {scan_out[39]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # no hold check on an asynchronous reset, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# reg_rst_n clears reg_ack at once in every mode, through the synchronizer's asynchronous clear or, with the
+# synchronizers bypassed, through gates alone. The clear answers no request on reg_clk, so the
+# acknowledge's output budget does not apply to it.
+set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # register port crossing
 # the registered request is synchronized into clk, and the fields it qualifies are taken at least two core

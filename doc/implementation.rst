@@ -125,8 +125,13 @@ Power grid
 
 The rails are M1 and M2 followpins of 0.018 um on every row. M5 straps of 0.12 um and M6
 straps of 0.288 um run every 5.4 um for each supply, and the M6 straps are the partition's
-supply pins. The memories' M4 supply bars join the M5 straps that cross them. Nothing of the
-grid lies above M6, so M7 is free for the top's straps and wires.
+supply pins. Nothing of the grid lies above M6, so M7 is free for the top's straps and wires.
+
+Each memory has a grid of its own. M5 straps of 0.216 um run every 1.08 um for each supply over
+it, from 0.6 um inside its edges, and join every one of its M4 supply bars to the M6 straps
+above. The core's M5 straps stop 1.08 um short of the memory. The memories draw about 7 to 8 mW
+each, which the drop analysis feeds in at the middle of their thin M4 bars. With only the
+5.4 um core straps crossing them the weight memories dropped 12 mV (run r14).
 
 The static drop limit of 3% of the supply is split between the levels, since their drops add.
 The partition takes 0.75% and the top 2.25%. Inside a partition the current flows only from the
@@ -135,7 +140,8 @@ of rail, so a quarter of the budget is ample. The top carries the whole die's cu
 bumps through M9, M8 and the sparse M7 straps, and needs the rest. At placement, with the
 switching activity estimated and no clock tree yet, the partition's drop was 0.5% at the root
 clock gate, which then drives the whole clock net alone, and under 0.16% at every other cell.
-The budget is judged again on the routed partition with the workload's activity.
+On the routed partition, with the workload's activity (46 mW, 21.5 mW of it in the memories),
+the sign-off analysis gives the drop listed under the partition's sign-off below.
 
 Clocks and port budgets
 -----------------------
@@ -217,15 +223,503 @@ at most 38 loads in run r4).
 The chains are 60% longer than the plan's 1,000, because the RTL has 6,381 flip-flops and the
 partition has four scan ports. A shift of 1,596 cycles at 100 MHz takes 16 us.
 
+Partition clock tree
+--------------------
+
+The tree is built on the placed partition from the output of the root clock gate, for the
+6,353 flip-flops behind it and the 28 on the ungated clock, with its wires estimated as M5. The
+tree builder would balance the three memories as macros on a branch of their own, so
+``flow/aperture/clock_prepare.tcl`` takes their clock pins off the gated clock first.
+``flow/aperture/clock_finish.tcl`` hangs them on the register tree afterwards: each memory gets a
+buffer of its own, driven from the same net as the leaf buffer nearest to its clock pins and
+placed beside that leaf buffer. The hook then reads the constraints again with the tree built,
+so that the port budgets count from the registers' mean clock arrival, and repairs setup and
+hold at both corners with a hold margin of 10 ps. The flow's own repair after the tree is off
+(``SKIP_CTS_REPAIR_TIMING``).
+
+.. list-table:: Clock tree (run r15, extracted, mode func)
+   :header-rows: 1
+
+   * - item
+     - slow corner
+     - fast corner
+   * - tree
+     - 376 buffers and 3 memory buffers, 5 to 6 levels
+     -
+   * - register clock arrival, mean
+     - 231.7 ps
+     - 125.5 ps
+   * - register clock arrival, range
+     - 226.8 to 236.9 ps
+     - 119.2 to 131.5 ps
+   * - memory clock pins
+     - 279.8 to 281.5 ps
+     - 145.6 to 147.8 ps
+
+The insertion delay is about 70 ps under the plan's 300 ps, and the top balances its own tree to
+the figure in the partition's timing views. The memories are clocked about 50 ps after the
+registers at the slow corner and 20 ps at the fast one, because each memory clock pin loads
+25 fF. Their read paths lose that time, and their inputs gain it against the 50 ps hold time
+of the memories' typical views. Hold repair added 885 buffers, most of them on scan paths
+between neighbouring flip-flops and at the memory inputs.
+
+Partition routing
+-----------------
+
+Global routing uses M2 to M6 with the platform's 25% reduction on every layer and routes the
+clock on M4 to M6. The repair at global route fixes slew and capacitance, then setup and hold
+at both corners with the same margin, and the routing ends with no overflow. Detailed routing
+ends with no violation.
+
+The pins of the spectra memory are 0.024 um squares on M4 at its west edge, and its wide M4
+supply bars start 0.024 um further in. For the 127 pins that lie within 0.048 um of a bar in y,
+only a wire that arrives on M4 from the core side and ends on the pin keeps the wide-metal
+spacing, and a via dropped onto the pin from M5 breaks it (run r12).
+``flow/aperture/route_prepare.tcl`` therefore blocks M5 over the pin column of every memory,
+0.096 um to either side, during detailed routing, and ``flow/aperture/route_finish.tcl`` removes
+the blockages once the nets are routed. Filler and decap cells then fill every row.
+
+Partition views
+---------------
+
+``make aperture-gds`` streams the partition to ``6_final.gds``. The memories have no layout in
+the kit, so their cells are empty in it. ``make aperture-views`` writes the rest of the hand-off
+beside it in ``build/aperture/results/asap7/eqc_aperture/base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``6_final.gds``, ``6_final.def``
+   * - abstract
+     - ``eqc_aperture.lef``, signal pins on M5, supply pins on M6, every layer in use blocked
+   * - timing
+     - ``eqc_aperture_slow.lib``, ``eqc_aperture_typical.lib``, ``eqc_aperture_fast.lib``
+   * - netlist
+     - ``6_final.v``
+   * - parasitics
+     - ``6_final.spef``
+   * - constraints
+     - ``6_final.sdc``
+
+Each timing view is written in a session of its own with its corner alone, because with several
+corners loaded every view gets the slow clock-to-output. The views are written from the
+constraints without ``set_driving_cell``, which the model would otherwise count into every arc,
+with ``scan_en`` free, so that they hold the functional and the shift arcs, and with the
+extracted parasitics. The clock port carries the tree's own insertion delay as its clock tree
+path (264 ps late and 192 ps early at the slow corner, 143 ps and 106 ps at the fast one, at a
+sharp input edge).
+
 Top floorplan
 -------------
 
-The top's own flow follows the partition's. With the partition at 104.976 um by 105.03 um, four
-partitions and three 10 um channels make 449.9 um, and two rows with a 30 um spine and a 4 um
-band for port buffers along the north and south die edges make 248.1 um. The first estimate of
-the die is therefore about 454 um by 248 um with a 2 um margin east and west. The top's
-synthesized logic (44,475 cells and 9,443 flip-flops, 6,590 um² before scan) and its 690 um² of
-scan multiplexers fill the 30 um spine to about 54%. Channels stay within the 12 um limit.
+Size
+~~~~
+
+The top holds the eight partitions in two rows of four, with a horizontal spine between the rows
+for its own logic and a thin band along the north and south die edges for its port buffers. The
+core stands 2.16 um inside the die on the east and west and 0.54 um on the north and south. Its
+449.712 um width takes four partitions (419.904 um), and the three channels share the rest:
+9.936 um each, which is 23 steps of the 0.432 um grid on which the partitions stand and within
+the 12 um limit. The die is therefore 454.032 um wide.
+
+The spine is sized from the placed top, not from the plan's estimate. Synthesis gives 44,800
+cells and 9,443 flip-flops in 6,645 um², and with scan multiplexers, port buffers and the
+placer's repair the placed top holds 7,600 um² of cells. Rows stop 1.08 um from every partition
+(``MACRO_ROWS_HALO_X`` and ``_Y``), so a spine of 35.1 um (130 rows) has 14,860 um² of rows, and
+the placed top fills it to 51%. That leaves the clock tree and the hold buffers about the room
+that the partition keeps at 54%. The plan's 30 um spine was 60% full before the clock tree, and
+the placer spilt the inverse transform into the channels and bands, where it missed the clock
+by up to 0.76 ns (runs r6 to r10).
+
+.. list-table:: Top floorplan (run r11)
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 454.032 um by 253.26 um
+   * - core
+     - 2.16 to 451.872 um by 0.54 to 252.72 um
+   * - partition
+     - 104.976 um by 105.03 um, eight placed
+   * - channels between partitions
+     - 9.936 um
+   * - bands, die edge to partition
+     - 4.05 um, of which 2.43 um of rows
+   * - spine
+     - 109.08 to 144.18 um (35.1 um), 14,860 um² of rows
+   * - utilization of the spine
+     - 50.4% by the cells placed in it, 51.4% with every cell of the top counted against it
+   * - cells of the top
+     - 48,062 (7,601 um²) and 5,008 endcaps and 1,152 taps
+
+Partitions and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/top/floorplan.tcl`` finds the partitions by their master and instance names and derives
+every position from the die, the core and the partition's size. The north row ``u_ap0`` to
+``u_ap3`` is placed R0 with its outer edge one band below the die's north edge, and the south
+row ``u_ap4`` to ``u_ap7`` is placed MX one band above the south edge, so that every
+partition's samples face its outer edge and its leg and broadcast pins face the spine. The
+partitions stand on the 0.432 um grid, where the placement site and the M5 track of their pins
+repeat, and on the 0.27 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partitions
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_ap0``, ``u_ap4``
+     - 2.16
+     - 144.18, 4.05
+     - R0, MX
+   * - ``u_ap1``, ``u_ap5``
+     - 117.072
+     - 144.18, 4.05
+     - R0, MX
+   * - ``u_ap2``, ``u_ap6``
+     - 231.984
+     - 144.18, 4.05
+     - R0, MX
+   * - ``u_ap3``, ``u_ap7``
+     - 346.896
+     - 144.18, 4.05
+     - R0, MX
+
+A placement blockage covers each partition and its halo. Beyond 16.2 um from the spine the
+channels carry soft blockages: the placer keeps the spine's logic out of them, while the clock
+tree and repair may still put buffers there. The clock trunk runs down the channel between
+``u_ap1`` and ``u_ap2``.
+
+Stations
+~~~~~~~~
+
+``flow/top/stations.tcl`` finds the stations by connectivity and gives each group a region of
+its own. A partition's first leg station (the flip-flops that its ``spec_*`` and ``ap_*``
+outputs feed) and its broadcast station (the flip-flops that drive its ``frame_*``, ``err_*``,
+``cfg_*`` and ``rst_n`` inputs) hold a strip at the spine's edge under the partition's pins. The
+second leg stations and the broadcast root hold a box across the spine at its centre, beside the
+combiner. Other cells stay out of these regions, so each is sized to hold its flip-flops at a
+fill of 50%.
+
+.. list-table:: Station regions (run r11)
+   :header-rows: 1
+
+   * - region
+     - flip-flops
+     - box (um)
+   * - ``stations_ap0`` to ``_ap3``
+     - 100 each
+     - from 14.724 to 93.06 um east of the partition's west edge, y 142.02 to 143.10
+   * - ``stations_ap4`` to ``_ap7``
+     - 100 each
+     - as above, y 110.16 to 111.24
+   * - ``stations_centre``
+     - 513
+     - x 221.184 to 232.848, y 110.16 to 143.10
+
+Pins
+~~~~
+
+``flow/top/pins.tcl`` places the pins after the first placement. A port whose net joins one
+partition pin alone (``smpA_*`` and ``scan_in``/``scan_out`` bits 31 to 0) stands on that
+partition's outer edge straight beyond the pin, on the nearest M5 track clear of the top's M5
+straps (within 0.29 um). Bits 4A+3 to 4A of the scan ports therefore stand beside ``smpA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer and place
+   * - ``smp0_*`` to ``smp3_*``, ``scan_in``/``scan_out`` 15 to 0
+     - north, over ``u_ap0`` to ``u_ap3``
+     - M5, beyond the partition's pins
+   * - ``smp4_*`` to ``smp7_*``, ``scan_in``/``scan_out`` 31 to 16
+     - south, under ``u_ap4`` to ``u_ap7``
+     - M5, beyond the partition's pins
+   * - ``clk``
+     - north
+     - M5, in the middle of the channel between ``u_ap1`` and ``u_ap2`` (x 227.0 um)
+   * - ``sym_*``, ``reg_*``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``/``scan_out`` 39
+       to 32
+     - east
+     - M4, 113 pins 0.192 um apart within the spine's height, north to south in that order
+
+Power grid
+~~~~~~~~~~
+
+The top's rows take the partition's rails and straps, which stop at the partitions because
+these occupy M1 to M6. M7 straps cross the spine and the partitions alike, and join each
+partition's M6 supply straps wherever they cross them. The M8 and M9 mesh above carries the
+die's current and holds the supply pins. V6 cuts need 0.045 um of spacing and V8 cuts 0.057 um,
+more than the vias that the grid generator picks by default. The M6 to M7 via arrays, in the
+top's grid and at the partitions, are therefore spread to a cut pitch of 0.34 um by 0.08 um, and
+the M8 to M9 arrays to 0.114 um.
+
+.. list-table:: Top grid (``flow/top/pdn.tcl``)
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of each net (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - rails on every row
+     - spine, channels and bands
+   * - M5
+     - 0.12
+     - 5.4
+     - the top's rows
+   * - M6
+     - 0.288
+     - 5.4
+     - the top's rows
+   * - M7
+     - 0.544
+     - 10.8
+     - the whole core, joined to the partitions' M6 pins
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - the whole core; M9 holds the supply pins
+
+The platform gives M8 and M9 no resistance, which stops the flow's drop analysis. The final
+report's hook (``flow/top/final_report.tcl``) sets them to the extraction rules' 8.4e-3 and
+8.9e-3 ohm a square first.
+
+Scan
+~~~~
+
+After the floorplan the top's flip-flops are swapped to scan flip-flops as in the partition.
+The reset synchronizers' flip-flops (``u_core_reset``, ``u_port_reset``, ``u_core_state``) have
+an asynchronous reset, for which no scan flip-flop exists, and stay off the chains. After the
+first placement the flip-flops are stitched by location into seven core chains and one chain on
+``reg_clk``. Their pins are on the east edge, so each chain takes a horizontal stripe of the
+spine of equal count, runs west through one half of it and back east through the other. The
+second stage of each synchronizer (``u_request_sync``, ``u_done_sync``) follows its first stage,
+so no chain ends on a first stage and a first stage feeds nothing else.
+
+.. list-table:: Top chains (run r11)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops
+   * - 32 to 37
+     - ``clk``
+     - 1,339 each
+   * - 38
+     - ``clk``
+     - 1,340
+   * - 39
+     - ``reg_clk``
+     - 63
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+The top is placed against the routed partition's abstract and timing views, which the
+partition's flow writes in a session a corner (``build/aperture/results/asap7/eqc_aperture/base``).
+Runs up to r11 used views of the placed partition, whose clock was ideal and whose minimum pulse
+width at the clock pin was wrong. Clocks are ideal at both stages below.
+
+.. list-table:: Top timing at placement, the flow's reading of both corners
+   :header-rows: 1
+
+   * - run and stage
+     - worst setup slack (ps)
+     - total negative slack (ps)
+     - worst hold slack (ps)
+   * - r11, global placement (placed partition's views)
+     - -1.4
+     - -1.4
+     - 6.1
+   * - r11, detailed placement (placed partition's views)
+     - 30.0
+     - 0
+     - 5.9
+   * - t5, detailed placement
+     - 14.5
+     - 0
+     - met
+
+The worst paths at both stages start at the frame timer in ``u_broadcast``, at the spine's
+centre, and end in the delay lines of the even inverse transform east of it (``u_stage2`` and
+``u_stage3``). The timer's bits decode into the position and twiddle selection of every stage
+of the inverse transform, so these nets cross 100 to 170 um of the spine. The paths at the
+partitions keep far more margin after detailed placement: 118 ps from the second leg stations
+into the combiner, 479 ps between the leg stations, 699 ps from a partition pin into its first
+station, 402 ps from the broadcast stations into the partitions, 145 ps at the soft symbol
+outputs and 190 ps from the sample inputs through the port buffers. A trial global route of the
+placed top overflowed on one gcell edge, with 10% of the routing resources in use.
+
+The flow reads the constraints with ``scan_en`` and ``test_mode`` free and times shift paths
+at the core clock. In that reading alone, paths from ``scan_en`` get ten core cycles, as the
+shift clock's period is 10 ns, and ``test_mode``, which holds still in every mode, is not timed.
+In that reading ``scan_en`` also gets 10 ns to the register port's flip-flops, where the bound
+of the crossing from ``clk`` would otherwise replace the ten cycles (run t2). In every mode
+``reg_rst_n`` clears ``reg_ack`` through gates alone. That clear answers no request on
+``reg_clk`` and is not held to the acknowledge's output budget (run t4).
+
+Top clock tree
+--------------
+
+The tree builder takes ``clk`` from its pin on the north edge. Its first buffer stands at the
+pin, and the second at the spine's centre at the foot of the channel between ``u_ap1`` and
+``u_ap2``, about 77 ps after the pin at the slow corner, so the trunk is that channel. From the centre the tree branches east and west along the
+spine to the eight partition clock pins, to the clusters of the top's flip-flops and to the top's
+own clock gate (``u_datapath_gate``), whose branch is balanced with the rest. The partitions'
+timing views give the delay of each partition's own tree behind its pin as a clock tree path
+(192 to 222 ps at the slow corner to its flip-flops, 264 to 294 ps to its memories), and the
+builder balances the top's flip-flops to it. Its buffers are SLVT (BUFx8 to BUFx24), which
+shortens the insertion delay that the top's flip-flops must match, and its own skew is bounded
+at 30 ps, so that it spends none on timing. ``reg_clk`` has a tree of six buffers at the east
+end. After the tree, ``flow/top/clock_finish.tcl`` reads the constraints again, so that the port
+budgets count from the registers' mean arrival, prints the trunk and the arrival at every
+partition pin, and repairs setup and hold at both corners with a hold margin of 10 ps.
+
+.. list-table:: Top clock tree, extracted, nominal (no derate), ps (run t5)
+   :header-rows: 1
+
+   * - item
+     - slow corner
+     - fast corner
+   * - partition clock pins
+     - 137 to 149
+     - 95 to 104
+   * - top flip-flops (9,376 clock pins)
+     - 400 to 417, mean 411
+     - 271 to 284, mean 278
+   * - partitions' flip-flops, behind their pins
+     - 329 to 370
+     -
+   * - partitions' memory clock pins
+     - up to 413
+     -
+   * - skew across both levels
+     - 89
+     -
+   * - ``reg_clk`` flip-flops
+     - 88 to 102
+     - 56 to 66
+
+The skew across both levels is 89 ps without derates. With the 5% derates, early against late,
+the timer gives 115 ps. The insertion delay at the top's flip-flops is about 410 ps, not the
+300 ps of the plan. The partitions' pins cannot be reached in less than about 140 ps along the
+trunk and the spine, and their own trees add 192 to 264 ps, so the top's flip-flops must sit near
+400 ps to match them. Because the builder balances the top to the partitions' latest clock pins,
+the memories, the partitions' flip-flops arrive 40 to 80 ps before the top's.
+
+Top routing
+-----------
+
+Signals route on M2 to M7 (``MAX_ROUTING_LAYER``), and M8 and M9 carry only the supply mesh.
+The flow's repair would buffer every net into or over a partition against crosstalk, which no
+limit of the specification asks for. At global routing that took 10,906 buffers and left the
+routes overflowing (run t1), so ``flow/top/repair_settings.tcl`` turns those cures off before the
+clock tree. The legs run horizontally on M6 between the top's supply straps, and M6 takes a
+global routing adjustment of 0.15 against 0.25 on the other layers (``flow/top/fastroute.tcl``),
+since the stock value held back free tracks at the combiner (run t3). Detailed routing runs on
+eight threads. The kit has no antenna rules, and the checks found no antenna violation.
+
+.. list-table:: Top after routing (run t5)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - global routing overflow after repair
+     - 0
+   * - routing resources in use at global routing
+     - 10.8% (M4 and M6 most, about 27% and 25%)
+   * - wire length at global routing
+     - 411,671 um
+   * - router violations after detailed routing
+     - 0
+   * - cells of the top, without fill and taps
+     - 52,918 (8,036 um²), 6.9% SLVT
+   * - clock buffers, repair buffers and inverters, of which hold buffers
+     - 268, 7,953, about 4,670
+   * - setup and hold, slow corner, mode func
+     - +30.6 ps, +29.0 ps
+   * - setup and hold, fast corner, mode func
+     - +252.0 ps, +10.7 ps
+   * - setup and hold, slow corner, mode shift
+     - +127.7 ps, +29.0 ps
+   * - setup and hold, fast corner, mode shift
+     - +560.0 ps, +10.7 ps
+
+The timing above is the flow's extraction, read one corner a session in sign-off's modes. The
+worst setup paths at the slow corner run inside the odd inverse transform's multipliers. The
+worst hold paths at the fast corner end on scan inputs of the slicer's flip-flops, held at the
+10 ps margin. The top's GDS is the routed DEF streamed with the partition's GDS merged in. The
+partition's register files are empty cells in both streams (``GDS_ALLOW_EMPTY``).
+
+.. figure:: images/top_routed.png
+   :width: 100%
+
+   The routed top, drawn by ``flow/scripts/picture.tcl`` without the supply nets
+   (``make top-routed-picture``).
+
+The sign-off command's whole run on this layout (run t5) passes slack, clocks, electrical,
+routing, LVS and the static drop (0.82% against 2.25%). Setup is +43.8 ps at the slow corner and
+hold +10.3 ps at the fast one. DRC fails only on M4.W.3, with 756 markers that all lie inside the
+partitions over their register files, where the partition's memory grid lands V4 vias on M4
+supply bars that the empty register-file cells do not stream. The check of the levels passes on
+the partition's current layout, whose whole run passed. The open items are listed in
+``signoff/pending``.
+
+Top flow
+--------
+
+.. list-table:: Top flow
+   :header-rows: 1
+
+   * - stage
+     - target
+     - hooks and settings
+   * - partition views
+     - ``top-views``
+     - the routed partition's abstract and slow, typical and fast views, as its flow leaves them
+   * - synthesis
+     - ``top-synth``
+     - the synthesis script with ``eqc_aperture`` as a black box (``flow/top/config.mk``)
+   * - floorplan
+     - ``top-floorplan``
+     - ``flow/top/layout.mk``; scan swap; partitions, blockages and stations
+       (``flow/top/floorplan.tcl``, ``flow/top/stations.tcl``); taps; grid (``flow/top/pdn.tcl``)
+   * - global placement
+     - ``top-global-place``
+     - pins (``flow/top/pins.tcl``) and scan stitch after the first placement; the placement checks
+   * - placement
+     - ``top-place``
+     - repair and legalization; DEF and netlist written for the checks
+   * - clock tree
+     - ``top-cts``
+     - crosstalk cures off (``flow/top/repair_settings.tcl``); tree settings in
+       ``flow/top/routing.mk``; constraints read again, trunk and pin arrivals printed, repair at
+       both corners (``flow/top/clock_finish.tcl``)
+   * - global route
+     - ``top-global-route``
+     - layer adjustments (``flow/top/fastroute.tcl``); repair of slew, capacitance, setup and hold
+       at both corners, 10 ps hold margin
+   * - detailed route
+     - ``top-route``
+     - eight threads (``TOP_ROUTE_CORES``); fillers
+   * - finish
+     - ``top-finish``, ``top-gds``
+     - M8 and M9 resistance for the drop analysis (``flow/top/final_report.tcl``); final DEF,
+       netlist, extraction and SPEF; GDS with the partition's merged in
+   * - checks
+     - ``top-picture``, ``top-routed-picture``, ``top-early-placed``
+     - pictures of the placed and the routed top; the sign-off command's early run on the placed
+       DEF
 
 Flow
 ----
@@ -255,6 +749,25 @@ tools that run each step are listed in ``tools/README.rst``.
    * - placement
      - ``aperture-place``
      - repair and legalization; DEF and netlist written for the checks
+   * - clock tree
+     - ``aperture-cts``
+     - clock wires estimated on M5 (``flow/aperture/parasitics.tcl``); memories off the tree and
+       hung on it after, constraints read again, repair at both corners
+       (``flow/aperture/clock_prepare.tcl``, ``clock_finish.tcl``); settings in
+       ``flow/aperture/layout.mk``
+   * - global route
+     - ``aperture-global-route``
+     - repair of slew, capacitance, setup and hold at both corners, 10 ps hold margin
+   * - detailed route
+     - ``aperture-route``
+     - M5 blocked over the memory pins (``flow/aperture/route_prepare.tcl``, ``route_finish.tcl``);
+       fillers
+   * - finish
+     - ``aperture-finish``, ``aperture-gds``
+     - final DEF, netlist, extraction and SPEF; GDS
+   * - views
+     - ``aperture-views``
+     - LEF and a timing view a corner, each in its own session (``flow/scripts/block_views.tcl``)
 
 Each stage is redone when the content of its inputs changes, not their dates. A stamp file holds
 the digest of the stage's inputs (sources, constraints, settings, scripts and the previous

@@ -9,3 +9,36 @@ r4,2026-12-25,eqc_aperture,global placement,44.1,0,1.2,,,5482
 r4,2026-12-25,eqc_aperture,detailed placement,40.9,0,0.5,,,5482
 r4,2026-12-25,eqc_top,synthesis,,,,,,6590
 r5,2026-12-25,eqc_aperture,global placement (checks only),,,,,,
+r6,2026-12-25,eqc_top,global placement,-3450.2,-66114.8,5.5,,,
+r7,2026-12-25,eqc_top,global placement,-116.7,-946.2,2.5,,,
+r7,2026-12-25,eqc_top,detailed placement (failed: taps under partial blockages),,,,,,
+r8,2026-12-25,eqc_top,global placement,-755.9,-6948.1,2.2,,,
+r8,2026-12-25,eqc_top,detailed placement,-182.2,-682.4,2.0,,,7617
+r9,2026-12-25,eqc_top,global placement,-844.3,-32512.7,2.1,,,
+r10,2026-12-25,eqc_top,global placement,-11.8,-34.7,4.5,,,7602
+r10,2026-12-25,eqc_top,detailed placement,-40.6,-180.7,4.2,18,,7607
+r11,2026-12-25,eqc_top,global placement,-1.4,-1.4,6.1,,,7599
+r11,2026-12-25,eqc_top,detailed placement,30.0,0,5.9,1,,7601
+r12,2026-12-25,eqc_aperture,clock tree,2.5,0,10.2,,,5538
+r12,2026-12-25,eqc_aperture,global route,-1.9,-7.4,10.6,0,,5601
+r12,2026-12-25,eqc_aperture,detailed route,,,,0,364,5601
+r13,2026-12-25,eqc_aperture,detailed route,,,,0,0,5601
+r13,2026-12-25,eqc_aperture,sign-off (failed: ir 1.74%),25.8,0,10.3,0,0,5601
+r14,2026-12-25,eqc_aperture,sign-off (ir 0.70%),28.0,0,10.6,0,0,5605
+r15,2026-12-25,eqc_aperture,clock tree,11.2,0,7.0,,,5540
+r15,2026-12-25,eqc_aperture,global route,4.2,0,10.4,0,,5618
+r15,2026-12-25,eqc_aperture,detailed route,,,,0,0,5618
+t1,2026-12-25,eqc_top,detailed placement (routed partition views),-2.9,-4.3,,,,
+t1,2026-12-25,eqc_top,global route (crosstalk buffering on),2.4,0,9.6,5,,
+t2,2026-12-25,eqc_top,global route,-4.6,-115.5,10.0,1,,
+t3,2026-12-25,eqc_top,detailed placement,-18.3,-35.4,,,,
+t3,2026-12-25,eqc_top,clock tree,17.7,0,10.0,,,
+t3,2026-12-25,eqc_top,global route,16.7,0,10.5,2,,
+t4,2026-12-25,eqc_top,global route,16.2,0,10.5,0,,
+t4,2026-12-25,eqc_top,GDS,17.9,0,10.3,0,0,7994
+t5,2026-12-25,eqc_top,detailed placement,14.5,0,,,,
+t5,2026-12-25,eqc_top,clock tree,18.0,0,10.2,,,
+t5,2026-12-25,eqc_top,global route,25.8,0,10.5,0,,
+t5,2026-12-25,eqc_top,GDS,30.6,0,10.7,0,0,8036
+r15,2026-12-25,eqc_aperture,sign-off (pass; ir 0.37%),26.7,0,10.9,0,0,5618
+t5,2026-12-25,eqc_top,sign-off (whole run; DRC is the deck's M4.W.3 markers inside the partitions),43.8,0,10.3,0,756,8036

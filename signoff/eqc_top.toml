@@ -2,6 +2,7 @@ include = "signoff/eqc_top.limits.toml"
 design = "design.json"
 
 [vars]
+# the routed partition's layout, abstract and timing views
 partition = "build/aperture/results/asap7/eqc_aperture/base"
 
 [files]
@@ -50,7 +51,7 @@ sdc = ["constraints/eqc_top.sdc"]
 name = "eqc_aperture"
 lef = "$partition/eqc_aperture.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/eqc_aperture_slow.lib", fast = "$partition/eqc_aperture_fast.lib" }
+lib = { slow = "$partition/eqc_aperture_slow.lib", typical = "$partition/eqc_aperture_typical.lib", fast = "$partition/eqc_aperture_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -80,8 +81,8 @@ reason = "the master holds the fields while reg_req is high, and the core takes 
 # register port, clk to reg_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.done", "u_reg_port.core_ready"]
-reason = "completion and core-ready flags are synchronized into reg_clk by u_done_sync and u_ready_sync"
+from = ["u_reg_port.done"]
+reason = "completion is synchronized into reg_clk by u_done_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -48,3 +48,6 @@ export IO_PLACER_V = M5
 # routing layers: the partition keeps M7 and above free for the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree, routing and finishing, kept apart so that a change there restarts the flow at the clock tree
+include $(PROJECT_ROOT)/flow/aperture/layout.mk

@@ -15,7 +15,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories: their M4 supply bars join the M5 straps that cross them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeregfile_128x64} \
-  -halo {2.16 2.16 2.16 2.16}
-add_pdn_connect -grid memories -layers {M4 M5}
+# Memories. Each draws several milliwatts, which the drop analysis feeds in at its centre, and its M4 supply
+# bars are thin: with only the 5.4 um straps crossing them, the weight memories dropped 12 mV. M5 straps every
+# 0.54 um join every bar to the M6 straps above and stay clear of the pin edge on either side. They keep the
+# core straps' width, because wider ones land on the bars with M4 pads 0.096 um high, which the layout rules
+# forbid once the memory's own empty cell no longer covers them.
+define_pdn_grid -name weights -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid weights -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.6 -number_of_straps 10
+add_pdn_connect -grid weights -layers {M4 M5}
+add_pdn_connect -grid weights -layers {M5 M6}
+
+define_pdn_grid -name spectra -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid spectra -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.6 -number_of_straps 14
+add_pdn_connect -grid spectra -layers {M4 M5}
+add_pdn_connect -grid spectra -layers {M5 M6}

@@ -52,7 +52,18 @@ proc scan_port {block name} {
   return $bterm
 }
 
-# the flop a synchronizer first stage feeds, directly or through one inverter
+# location {x y} as {along across} an edge: along it, and away from it towards the die's inside
+proc scan_axes {edge x y} {
+  switch $edge {
+    north { return [list $x $y] }
+    south { return [list $x [expr {-$y}]] }
+    east { return [list $y $x] }
+    west { return [list $y [expr {-$x}]] }
+  }
+}
+
+# the flop a synchronizer first stage feeds, directly or through one gate, such as an inverter or the
+# second stage's reset
 proc scan_second_stage {flop} {
   set net [[$flop findITerm QN] getNet]
   foreach load [$net getITerms] {
@@ -63,7 +74,7 @@ proc scan_second_stage {flop} {
   }
   foreach load [$net getITerms] {
     set inst [$load getInst]
-    if {[string match INV* [[$inst getMaster] getName]]} {
+    if {![[$inst getMaster] isSequential] && [$inst findITerm Y] ne "NULL"} {
       foreach next [[[$inst findITerm Y] getNet] getITerms] {
         set second [$next getInst]
         if {[string match SDFH* [[$second getMaster] getName]] && [[$next getMTerm] getName] eq "D"} {
@@ -111,11 +122,22 @@ foreach group $::env(SCAN_CHAIN_GROUPS) {
   unset by_clock($clock)
   set count [llength $chains]
 
-  # chains ordered west to east by their scan input pins where these are placed
+  # the edge that holds the group's scan pins, north where these are not placed yet
+  set edge north
+  set location [[scan_port $block scan_in\[[lindex $chains 0]\]] getFirstPinLocation]
+  if {[lindex $location 0]} {
+    lassign $location placed pin_x pin_y
+    set die [$block getDieArea]
+    set distances [list north [expr {[$die yMax] - $pin_y}] south [expr {$pin_y - [$die yMin]}] \
+      east [expr {[$die xMax] - $pin_x}] west [expr {$pin_x - [$die xMin]}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  }
+
+  # chains ordered along that edge by their scan input pins
   set ranked {}
   foreach chain $chains {
     set location [[scan_port $block scan_in\[$chain\]] getFirstPinLocation]
-    lappend ranked [list $chain [expr {[lindex $location 0] ? [lindex $location 1] : $chain}]]
+    lappend ranked [list $chain [expr {[lindex $location 0] ? [lindex [scan_axes $edge {*}[lrange $location 1 2]] 0] : $chain}]]
   }
   set chains [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
 
@@ -129,10 +151,10 @@ foreach group $::env(SCAN_CHAIN_GROUPS) {
     }
   }
 
-  # One stripe of equal count a chain, west to east. A chain runs south through the west half of its
-  # stripe and back north through the east half, in bands taken alternately west and east, so that it
-  # starts and ends at its pins on the edge.
-  set placed [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[$inst getLocation]}]]
+  # One stripe of equal count a chain, across the edge. With the pins on the north edge, a chain runs south
+  # through the west half of its stripe and back north through the east half, in bands taken alternately
+  # west and east, so that it starts and ends at its pins; other edges are turned to match.
+  set placed [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[scan_axes $edge {*}[$inst getLocation]]}]]
   set total [llength $placed]
   for {set index 0} {$index < $count} {incr index} {
     set stripe [lrange $placed [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]

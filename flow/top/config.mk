@@ -20,12 +20,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# scan: seven core chains and the register port's chain
+# scan: seven core chains and the register port's chain; the reset synchronizers' flip-flops are not scan cells
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAIN_GROUPS = clk:32,33,34,35,36,37,38 reg_clk:39
-export SCAN_SYNC_FIRST = *stage1*
+export SCAN_SYNC_FIRST = *_sync.stage1*
 export SCAN_OUTPUT_BUFFER = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 
 # routing layers: M8 and M9 carry the supply mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# floorplan and placement, kept apart so that a change there does not redo the synthesis
+include $(PROJECT_ROOT)/flow/top/layout.mk

@@ -1,0 +1,14 @@
+# clock tree
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/aperture/parasitics.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/aperture/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/aperture/clock_finish.tcl
+
+# Timing is repaired only after the hook has rebuilt the port budgets on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# repair, at both corners
+export HOLD_SLACK_MARGIN = 10
+
+# detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/aperture/route_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/aperture/route_finish.tcl

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", re.M)
+CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--netlist", nargs=2, action="append", metavar=("LEVEL", "FILE"), required=True)
+    arguments = parser.parse_args()
+
+    problems = []
+    for level, path in arguments.netlist:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            print(f"threshold mix: cannot run: cannot read {path}: {error.strerror}")
+            return 1
+        flavours = collections.Counter()
+        for master, _ in INSTANCE.findall(text):
+            found = CELL.search(master)
+            if found and not PHYSICAL.match(master):
+                flavours[found.group(1)] += 1
+        total = sum(flavours.values())
+        if not total:
+            print(f"threshold mix: cannot run: {path} holds no standard cell")
+            return 1
+        share = 100.0 * flavours["SL"] / total
+        print(f"{level}: {share:.1f}% SLVT of {total} cells (LVT {flavours['L']}, RVT {flavours['R']}, "
+              f"SLVT {flavours['SL']}), at most {arguments.limit_pct:.0f}%")
+        if share > arguments.limit_pct:
+            problems.append(f"{level} has {share:.1f}% SLVT cells")
+
+    for problem in problems:
+        print(f"threshold mix: {problem}")
+    print(f"threshold mix: {'FAIL' if problems else 'pass'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

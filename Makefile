@@ -152,7 +152,7 @@ TOP_PARTITION_VIEWS := $(APERTURE_RESULTS)
 TOP_PARTITION_FILES := $(addprefix $(APERTURE_RESULTS)/,eqc_aperture.lef eqc_aperture_slow.lib \
   eqc_aperture_typical.lib eqc_aperture_fast.lib)
 
-$(TOP)/views.stamp: FORCE
+$(TOP)/views.stamp: $(APERTURE)/views.done FORCE
 	$(call stamp,$@,$(TOP_PARTITION_FILES))
 
 $(TOP)/views.done: $(TOP)/views.stamp
@@ -298,10 +298,10 @@ check-tools:
 # sign-off's checks of the sources and the testbench
 .PHONY: aperture-design top-design
 aperture-design:
-	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_aperture.design
+	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eqc_aperture.design
 
 top-design:
-	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top.design
+	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eqc_top.design
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := check-tools aperture-design top-design aperture-place aperture-equivalence aperture-early top-early \
@@ -454,3 +454,11 @@ signoff-scripts:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# sign-off of every level from the sources: the partition first, since the top's levels check
+# needs its passing run on the same GDS
+.PHONY: signoff
+signoff: aperture-gds aperture-views top-gds
+	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --out build/signoff/eqc_aperture
+	signoff run signoff/eqc_top.toml -j 8 --out build/signoff/eqc_top
+	$(MAKE) --no-print-directory signoff-scripts

@@ -303,8 +303,19 @@ aperture-design:
 top-design:
 	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eqc_top.design
 
+# unit runs of both 32-point transforms against the model's vectors; the run passes only on its
+# own last line
+FFT32_FILES := rtl/eqc_pkg.sv rtl/eqc_twiddle_pkg.sv rtl/eqc_cmul.sv rtl/eqc_rot45.sv \
+  rtl/eqc_sdf_butterfly.sv rtl/eqc_fft32_dif.sv rtl/eqc_ifft32_dit.sv tb/eqc_fft32_tb.sv
+
+.PHONY: unit-fft32
+unit-fft32:
+	mkdir -p build/unit
+	$(FOUR_STATE_SIM) $(FFT32_FILES) --top eqc_fft32_tb > build/unit/fft32.log 2>&1
+	tail -n 1 build/unit/fft32.log | grep -qx 'BENCH PASS'
+
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := check-tools aperture-design top-design aperture-place aperture-equivalence aperture-early top-early \
+CI_STEPS := check-tools unit-fft32 aperture-design top-design aperture-place aperture-equivalence aperture-early top-early \
   check-floorplan check-floorplan-fails
 
 .PHONY: ci

@@ -19,7 +19,7 @@ transform between them. The soft output and register port are on the east edge.
 
 **Not signed off.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of the
 sign-off command (run r15). The top `eqc_top` is routed to GDS and its whole run (run t5) gives
-SIGNOFF FAIL on four items, listed with their figures in `signoff/pending`: 756 DRC markers of
+SIGNOFF FAIL on four items (structure was settled after it by an allowed-input entry), listed with their figures in `signoff/pending`: 756 DRC markers of
 rule M4.W.3 inside the partitions over the register files, the reset crossing of the register
 port's synchronizer bypass, the mutant bar (25 of 30 for 26) and the unrecorded top figures.
 Flat timing across both levels misses hold by 31.4 ps at the fast corner on the top's scan

@@ -18,13 +18,15 @@ transform between them. The soft output and register port are on the east edge.
 ## Status
 
 **Not signed off.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of the
-sign-off command (run r15). The top `eqc_top` is routed to GDS and its whole run (run t5) gives
-SIGNOFF FAIL on four items (structure was settled after it by an allowed-input entry), listed with their figures in `signoff/pending`: 756 DRC markers of
-rule M4.W.3 inside the partitions over the register files, the reset crossing of the register
-port's synchronizer bypass, the mutant bar (25 of 30 for 26) and the unrecorded top figures.
-Flat timing across both levels misses hold by 31.4 ps at the fast corner on the top's scan
-inputs. RTL freeze is not declared yet. The figures come from the layouts built from commit
-3d89b40.
+sign-off command (run r15). The top `eqc_top` is routed to GDS, and its whole run (run t5) gave
+SIGNOFF FAIL. Since that run the pending rows of gatesim and levels have been settled and
+removed, and structure passes on its own with `reg_wdata[31:15]` listed as unread. Four items
+stay open in `signoff/pending` with their figures: 756 DRC markers of rule M4.W.3 inside the
+partitions over the register files, the reset crossing through the register port's
+synchronizer bypass, the mutant bar (25 of 30 for 26) and the top's unrecorded figures. Flat
+timing across both levels misses hold by 31.4 ps at the fast corner on the top's scan inputs.
+RTL freeze is not declared yet, because the reset crossing needs an RTL change. The figures
+come from the layouts built from commit 3d89b40.
 
 | target | specification | measured | run |
 |---|---|---|---|

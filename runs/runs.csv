@@ -42,3 +42,4 @@ t5,2026-12-25,eqc_top,global route,25.8,0,10.5,0,,
 t5,2026-12-25,eqc_top,GDS,30.6,0,10.7,0,0,8036
 r15,2026-12-25,eqc_aperture,sign-off (pass; ir 0.37%),26.7,0,10.9,0,0,5618
 t5,2026-12-25,eqc_top,sign-off (whole run; DRC is the deck's M4.W.3 markers inside the partitions),43.8,0,10.3,0,756,8036
+t6,2026-12-25,eqc_top,sign-off (whole run with --record; ir 3.53% with partition power),43.8,0,10.3,0,756,8036

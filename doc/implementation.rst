@@ -237,30 +237,33 @@ so that the port budgets count from the registers' mean clock arrival, and repai
 hold at both corners with a hold margin of 10 ps. The flow's own repair after the tree is off
 (``SKIP_CTS_REPAIR_TIMING``).
 
-.. list-table:: Clock tree (run r15, extracted, mode func)
+.. list-table:: Clock tree (run r16, extracted, mode func)
    :header-rows: 1
 
    * - item
      - slow corner
      - fast corner
    * - tree
-     - 376 buffers and 3 memory buffers, 5 to 6 levels
+     - 243 buffers and 3 memory buffers, 5 to 6 levels
      -
-   * - register clock arrival, mean
-     - 231.7 ps
-     - 125.5 ps
+   * - register clock arrival, mean (sign-off)
+     - 234.4 ps
+     - 127.0 ps
    * - register clock arrival, range
-     - 226.8 to 236.9 ps
-     - 119.2 to 131.5 ps
+     - 231.6 to 242.1 ps
+     - 120.5 to 133.0 ps
    * - memory clock pins
-     - 279.8 to 281.5 ps
-     - 145.6 to 147.8 ps
+     - 252.9 to 268.6 ps
+     - 138.1 to 144.8 ps
+   * - skew between registers (sign-off)
+     - 12.4 ps
+     -
 
-The insertion delay is about 70 ps under the plan's 300 ps, and the top balances its own tree to
-the figure in the partition's timing views. The memories are clocked about 50 ps after the
-registers at the slow corner and 20 ps at the fast one, because each memory clock pin loads
-25 fF. Their read paths lose that time, and their inputs gain it against the 50 ps hold time
-of the memories' typical views. Hold repair added 885 buffers, most of them on scan paths
+The insertion delay is about 65 ps under the plan's 300 ps, and the top balances its own tree to
+the figure in the partition's timing views. The memories are clocked 20 to 35 ps after the
+registers at the slow corner and 10 to 17 ps at the fast one, because each memory clock pin
+loads 25 fF. Their read paths lose that time, and their inputs gain it against the 50 ps hold
+time of the memories' typical views. Hold repair added 724 buffers, most of them on scan paths
 between neighbouring flip-flops and at the memory inputs.
 
 Partition routing
@@ -309,8 +312,57 @@ corners loaded every view gets the slow clock-to-output. The views are written f
 constraints without ``set_driving_cell``, which the model would otherwise count into every arc,
 with ``scan_en`` free, so that they hold the functional and the shift arcs, and with the
 extracted parasitics. The clock port carries the tree's own insertion delay as its clock tree
-path (264 ps late and 192 ps early at the slow corner, 143 ps and 106 ps at the fast one, at a
-sharp input edge).
+path (252 ps late and 198 ps early at the slow corner, 140 ps and 108 ps at the fast one, at a
+sharp input edge, derates included).
+
+Partition sign-off
+------------------
+
+``signoff run signoff/eqc_aperture.toml`` judges the partition on its own, from the synthesized
+netlist, the final DEF and the GDS. The whole run of r16 gives SIGNOFF PASS with 27 checks
+passed and none pending. Every figure that rests on the memories' timing or power rests on their
+typical-only views and is an estimate.
+
+.. list-table:: Partition at sign-off (run r16)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+   * - setup slack, func, slow corner
+     - 0 ps, with 30 ps of uncertainty and 5% derates
+     - 24.8 ps
+   * - hold slack, func and shift, fast corner
+     - 0 ps, with 8 ps of uncertainty, and 4 to 6 ps kept for flat timing
+     - 9.5 ps (28.6 ps at the slow corner)
+   * - shift mode at 10 ns, setup, slow corner
+     - 0 ps
+     - 9,025 ps
+   * - register clock arrival, slow corner
+     - about 300 ps
+     - 234.4 ps
+   * - skew between registers
+     - within the 100 ps of both levels
+     - 12.4 ps, registers on port paths 7.3 ps from the mean
+   * - clock pin slew, typical corner
+     - 60 ps
+     - 25.7 ps
+   * - static drop, at 45.8 mW (21.5 mW in the memories)
+     - 0.75%
+     - 0.42% (2.9 mV)
+   * - router and DRC markers
+     - none
+     - none beyond the 11 rules that stock blocks break
+   * - SLVT cells
+     - 32%
+     - 10.1% of 30,858 cells
+   * - utilization, cells, taps and memories over the core
+     - 54% at placement
+     - 54.1% placed, 55.2% routed
+
+The utilization grows by the clock tree and 724 hold buffers after placement. The sign-off DRC
+runs the deck on 36 of the die's 121 windows. Over the memories, where the grid was changed
+last, the GDS was also checked in three clips by hand (run r16).
 
 Top floorplan
 -------------

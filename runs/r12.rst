@@ -42,4 +42,4 @@ blockages after routing, so the final database and DEF hold none.
      - 0
 
 Placement, the tree and global routing were the same in both runs. The sign-off run on r13
-passed routing, DRC and LVS and failed only the static drop (run r14).
+passed routing, DRC and LVS and failed the static drop (run r14).

@@ -47,8 +47,9 @@ power of run r14 gives 0.38%.
      - ``u_weight_even.u_macro_clock_buffer`` at the halo's edge
    * - r15
      - memory straps, clock buffers moved
-     - 0.38% (estimate), see the sign-off below
+     - 0.37% (sign-off)
      - rows beside the spectra memory
 
-The memories' timing and power views are typical only, so the drop, like every figure that
-rests on them, is an estimate.
+The straps of 0.216 um broke a layout rule over the memories that the partition's own sign-off
+did not see, and run r16 replaced them. The memories' timing and power views are typical only,
+so the drop, like every figure that rests on them, is an estimate.

@@ -19,13 +19,13 @@ r10,2026-12-25,eqc_top,global placement,-11.8,-34.7,4.5,,,7602
 r10,2026-12-25,eqc_top,detailed placement,-40.6,-180.7,4.2,18,,7607
 r11,2026-12-25,eqc_top,global placement,-1.4,-1.4,6.1,,,7599
 r11,2026-12-25,eqc_top,detailed placement,30.0,0,5.9,1,,7601
-r12,2026-12-25,eqc_aperture,clock tree,2.5,0,10.2,,,5538
+r12,2026-12-25,eqc_aperture,clock tree,2.5,0,10.2,,,5585
 r12,2026-12-25,eqc_aperture,global route,-1.9,-7.4,10.6,0,,5601
 r12,2026-12-25,eqc_aperture,detailed route,,,,0,364,5601
 r13,2026-12-25,eqc_aperture,detailed route,,,,0,0,5601
 r13,2026-12-25,eqc_aperture,sign-off (failed: ir 1.74%),25.8,0,10.3,0,0,5601
 r14,2026-12-25,eqc_aperture,sign-off (ir 0.70%),28.0,0,10.6,0,0,5605
-r15,2026-12-25,eqc_aperture,clock tree,11.2,0,7.0,,,5540
+r15,2026-12-25,eqc_aperture,clock tree,11.2,0,7.0,,,5598
 r15,2026-12-25,eqc_aperture,global route,4.2,0,10.4,0,,5618
 r15,2026-12-25,eqc_aperture,detailed route,,,,0,0,5618
 t1,2026-12-25,eqc_top,detailed placement (routed partition views),-2.9,-4.3,,,,
@@ -43,3 +43,7 @@ t5,2026-12-25,eqc_top,GDS,30.6,0,10.7,0,0,8036
 r15,2026-12-25,eqc_aperture,sign-off (pass; ir 0.37%),26.7,0,10.9,0,0,5618
 t5,2026-12-25,eqc_top,sign-off (whole run; DRC is the deck's M4.W.3 markers inside the partitions),43.8,0,10.3,0,756,8036
 t6,2026-12-25,eqc_top,sign-off (whole run with --record; ir 3.53% with partition power),43.8,0,10.3,0,756,8036
+r16,2026-12-25,eqc_aperture,clock tree,33.0,0,10.1,,,5578
+r16,2026-12-25,eqc_aperture,global route,10.2,0,10.8,0,,5595
+r16,2026-12-25,eqc_aperture,detailed route,,,,0,0,5595
+r16,2026-12-25,eqc_aperture,sign-off (pass; ir 0.42%),24.8,0,9.5,0,0,5595

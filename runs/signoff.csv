@@ -4,18 +4,18 @@ eqc_aperture,bench_idle_end_ns,8073.5
 eqc_aperture,bench_idle_start_ns,3794.5
 eqc_aperture,bench_steady_end_ns,13632.5
 eqc_aperture,bench_steady_start_ns,706.5
-eqc_aperture,cell_area_um2,5084.25
+eqc_aperture,cell_area_um2,5061.87
 eqc_aperture,core_area_um2,10137.1
 eqc_aperture,die_area_um2,11025.6
 eqc_aperture,excepted_endpoints,0
 eqc_aperture,exceptions,2
-eqc_aperture,hold_slack_ns,0.010876
+eqc_aperture,hold_slack_ns,0.00945
 eqc_aperture,period_ns,1
-eqc_aperture,power_mw,45.8454
-eqc_aperture,setup_slack_ns,0.026656
+eqc_aperture,power_mw,45.7891
+eqc_aperture,setup_slack_ns,0.024849
 eqc_aperture,synth_cells,28576
 eqc_aperture,timed_endpoints,25956
-eqc_aperture,wire_length_um,137479
+eqc_aperture,wire_length_um,136924
 eqc_top,bench_cycles_per_symbol,2
 eqc_top,bench_idle_end_ns,8073.5
 eqc_top,bench_idle_start_ns,3794.5

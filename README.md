@@ -18,18 +18,18 @@ transform between them. The soft output and register port are on the east edge.
 ## Status
 
 **Not signed off.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of the
-sign-off command (run r15). The top `eqc_top` is routed to GDS, and its whole run (run t6) gives
+sign-off command (run r16, on the memory grid that clears rule M4.W.3 over the register files). The top `eqc_top` is routed to GDS, and its whole run (run t6) gives
 SIGNOFF FAIL. Setup, hold, clocks, routing, LVS, gatesim, equivalence and the levels check pass.
 Open in `signoff/pending`, with their figures: the static drop of the top with the partitions'
 power (3.53% against 2.25%), 756 DRC markers of rule M4.W.3 inside the partitions over the
 register files, the reset crossing through the register port's synchronizer bypass, and the
 mutant bar (25 of 30 for 26). Flat timing across both levels misses hold by 31.4 ps at the fast
 corner on the top's scan inputs. RTL freeze is not declared yet, because the reset crossing
-needs an RTL change. The figures come from the layouts built from commit 3d89b40.
+needs an RTL change. The top's figures come from the layouts built from commit 3d89b40, with the partition GDS of run r15; the top has not yet been run again against the partition of run r16, whose grid change should remove the DRC markers.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, setup 30 ps, hold 8 ps | setup +26.7 ps (SS), hold +10.9 ps (FF) | sign-off r15 |
+| core clock, partition | 1.0 GHz at SS, setup 30 ps, hold 8 ps | setup +24.8 ps (SS), hold +9.5 ps (FF) | sign-off r16 |
 | core clock, top | as above | setup +43.8 ps (SS), hold +10.3 ps (FF) | sign-off t6 |
 | flat timing, both levels | no negative slack | setup +9.5 ps (SS); hold −31.4 ps (FF) on `scan_in[38:32]` | `make signoff-flat-timing` |
 | throughput | 2.0 cycles a symbol at most | 2.0 | testbench `workload` |
@@ -41,7 +41,7 @@ needs an RTL change. The figures come from the layouts built from commit 3d89b40
 | channels | 12 um at most | 9.936 um | `make signoff-partition-floorplan` |
 | SLVT share | 32% of cells at most | 9.5% partition, 6.9% top | `make signoff-threshold-mix` |
 | idle standard-cell power | 15% of full load at most | 2.2% | `make signoff-idle-power` |
-| static IR drop | 0.75% partition, 2.25% top | 0.37%, 3.53% | sign-off r15, t6 |
+| static IR drop | 0.75% partition, 2.25% top | 0.42%, 3.53% | sign-off r16, t6 |
 | DRC | no class beyond a stock block's | partition clean; top 756 M4.W.3 | sign-off r15, t6 |
 | scan | four chains a partition, 7 + 1 at the top | all 40 chains shift (1,595 to 1,596 in a partition, 1,339 to 1,340 and 63 at the top) | `make signoff-scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | partition 26 and 16; top 25 and 15 | sign-off r15, t6 |

@@ -28,7 +28,9 @@
     "rtl/eqc_reg_port.sv",
     "rtl/eqc_regs.sv",
     "rtl/eqc_top.sv",
-    "rtl/models/ICGx1_ASAP7_75t_R.sv"
+    "rtl/models/ICGx1_ASAP7_75t_R.sv",
+    "rtl/models/INVx1_ASAP7_75t_R.sv",
+    "rtl/models/AO22x1_ASAP7_75t_R.sv"
   ],
   "inc": [],
   "clocks": [

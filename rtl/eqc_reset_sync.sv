@@ -19,6 +19,23 @@ module eqc_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Test-mode bypass: rst_out_n = test_mode ? rst_in_n : stage2, built from kit cells. Left to
+  // synthesis, the multiplexer was mapped with its consensus term (rst_in_n & stage2), a path from
+  // the raw reset to the domain's flip-flops that test_mode low does not block; with the AND-OR
+  // cell below, test_mode low holds the first product low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule

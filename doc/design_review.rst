@@ -46,8 +46,8 @@ First review
      - The idle gate closed 96 cycles after the last valid sample while errors were still
        returning, so writes were lost and a slot stayed pending.
      - serious
-     - The gate closes only with 96 invalid cycles, no slot flag set, no clean block in the
-       forward pipeline and an empty update pipeline.
+     - The gate closes only after more than 96 invalid samples in a row, no slot flag set, no
+       clean block in the forward pipeline and an empty update pipeline.
      - ``+test=fade_phase``: fades starting in every cycle of the 64-cycle adapted period,
        symbols compared with the model after every wake-up
    * - R5

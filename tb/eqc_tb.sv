@@ -40,6 +40,14 @@ module eqc_tb;
 
   localparam int ACCESS_TIMEOUT = 64;
 
+  // Gate timing run. Every aperture repeats the shortest fade that closes its gate, in a period
+  // that is prime, so back-to-back reads of STATUS sample every phase of it. The apertures are
+  // staggered so that each gate closes in a cycle of its own.
+  localparam int GATE_FADE = FADE_CYCLES + 1;
+  localparam int GATE_PERIOD = 101;
+  localparam int GATE_STAGGER = 12;
+  localparam int GATE_SETTLE_EDGES = 16 * 32;
+
   // case file operations
   localparam logic [7:0] OP_CORE_RESET = 8'h01;
   localparam logic [7:0] OP_PORT_RESET = 8'h02;
@@ -52,7 +60,8 @@ module eqc_tb;
     TRAFFIC_NONE,
     TRAFFIC_FULL,
     TRAFFIC_MASK,
-    TRAFFIC_RANDOM
+    TRAFFIC_RANDOM,
+    TRAFFIC_GATE
   } traffic_t;
 
   // design under test
@@ -296,6 +305,10 @@ module eqc_tb;
   int history_i [0:HISTORY-1];
   int history_q [0:HISTORY-1];
 
+  function automatic int gate_phase(int edge_number, int aperture);
+    return ((edge_number - GATE_STAGGER * aperture) % GATE_PERIOD + GATE_PERIOD) % GATE_PERIOD;
+  endfunction
+
   function automatic void drive_samples(int edge_number);
     logic [135:0] word;
     int sum_i;
@@ -325,6 +338,7 @@ module eqc_tb;
             end
             valid = fade_left[a] == 0;
           end
+          TRAFFIC_GATE: valid = gate_phase(edge_number, a) >= GATE_FADE;
           default: valid = 1'b0;
         endcase
         word[17*a+16] = valid;
@@ -1251,6 +1265,84 @@ module eqc_tb;
     end
   endtask
 
+  // shortest closing fade on every aperture, seen through STATUS alone
+  task automatic run_gate_edge();
+    logic [31:0] data;
+    int reads_in_phase [GATE_PERIOD];
+    int low_reads [8];
+    int low_read_index [8];
+    int clk_per_reg;
+    real mismatch;
+    int gated;
+
+    // Each read samples STATUS at the same delay after its request only while every request starts
+    // at the same clk phase, so the reg_clk period must be a whole number of clk cycles.
+    clk_per_reg = int'(REG_PERIOD / clk_period);
+    mismatch = real'(clk_per_reg) * clk_period - REG_PERIOD;
+    if (mismatch > 1.0e-6 || mismatch < -1.0e-6) begin
+      fail($sformatf("gate_edge needs a reg_clk period of whole clk cycles, not %0.4f", REG_PERIOD / clk_period));
+      return;
+    end
+
+    check_latency = 1'b1;
+    check_values = 1'b1;
+    power_up(TRAFFIC_GATE);
+    write_register(ADDR_CTRL, 32'h0);
+
+    // the weight initialization after reset holds every gate open for its first blocks
+    wait (edge_index >= epoch_e0 + GATE_SETTLE_EDGES);
+
+    foreach (reads_in_phase[p]) begin
+      reads_in_phase[p] = 0;
+    end
+    for (int a = 0; a < 8; a++) begin
+      low_reads[a] = 0;
+      low_read_index[a] = -1;
+    end
+
+    // back-to-back reads
+    @(negedge reg_clk);
+    for (int k = 0; k < GATE_PERIOD; k++) begin
+      activity = $sformatf(", STATUS read %0d of the gate pattern", k);
+      reads_in_phase[gate_phase(edge_index, 0)]++;
+      read_register(ADDR_STATUS, data);
+      if (data[31:8] !== 24'h1 || $isunknown(data[7:0])) begin
+        fail($sformatf("STATUS reads 0x%08h, where only bit 8 is set above the apertures", data));
+      end
+      gated = 0;
+      for (int a = 0; a < 8; a++) begin
+        if (data[a] === 1'b0) begin
+          gated++;
+          low_reads[a]++;
+          low_read_index[a] = k;
+        end
+      end
+      if (gated > 1) begin
+        fail($sformatf("STATUS reads 0x%08h, %0d gates closed in one cycle although their fades are %0d cycles apart",
+                       data, gated, GATE_STAGGER));
+      end
+    end
+    activity = "";
+
+    // every phase once, so each gate is seen closed in exactly one read
+    foreach (reads_in_phase[p]) begin
+      if (reads_in_phase[p] != 1) begin
+        fail($sformatf("%0d STATUS reads started in phase %0d of the %0d-cycle pattern, so the reads do not sample each phase once",
+                       reads_in_phase[p], p, GATE_PERIOD));
+      end
+    end
+    for (int a = 0; a < 8; a++) begin
+      if (low_reads[a] != 1) begin
+        fail($sformatf("aperture %0d: ap_active reads low in %0d of %0d reads, where a fade of %0d samples every %0d cycles closes the gate for one cycle",
+                       a, low_reads[a], GATE_PERIOD, GATE_FADE, GATE_PERIOD));
+      end else begin
+        $display("aperture %0d: gate seen closed in read %0d", a, low_read_index[a]);
+      end
+    end
+    $display("%0d STATUS reads over every phase of a fade of %0d samples every %0d cycles", GATE_PERIOD, GATE_FADE,
+             GATE_PERIOD);
+  endtask
+
   // watchdog
   initial begin
     wait (setup_done);
@@ -1278,6 +1370,7 @@ module eqc_tb;
     case (test_name)
       "registers": run_registers();
       "resets": run_resets();
+      "gate_edge": run_gate_edge();
       default: run_case(test_name);
     endcase
 

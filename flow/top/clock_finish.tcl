@@ -4,6 +4,13 @@ set unit [[$block getDb] getDbuPerMicron]
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(TIMING_CONSTRAINTS)
+
+# Flat timing across both levels counts the scan inputs from the mean arrival over both levels' port
+# registers. At the fast corner that is about 75 ps ahead of the top's own mean, and the first flip-flops
+# of the top's core chains missed hold by 31 ps there, so their inputs are repaired with that much more.
+set top_chain_inputs [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38]}]
+set_input_delay {*}$core -min -80 $top_chain_inputs
+
 estimate_parasitics -placement
 
 # The tree is balanced to the partitions' own insertion delay, which their timing views give as the clock

@@ -76,7 +76,6 @@
       "+test=enables_init",
       "+test=saturation",
       "+test=idle",
-      "+test=gate_edge",
       "+test=acquire",
       "+test=registers",
       "+test=resets",

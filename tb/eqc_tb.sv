@@ -1368,7 +1368,10 @@ module eqc_tb;
     $display("run %s", test_name);
 
     case (test_name)
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        run_gate_edge();
+      end
       "resets": run_resets();
       "gate_edge": run_gate_edge();
       default: run_case(test_name);

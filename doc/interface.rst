@@ -81,6 +81,11 @@ Top ports
 The port budgets of the specification are: ``smp*`` inputs 450 ps, ``sym_*`` outputs 550 ps,
 register port 4.0 ns in and out, each counted from the mean clock arrival at the registers.
 
+With ``test_mode`` high and ``scan_en`` low the design works as in functional mode, except that
+each reset reaches its domain without the synchronizers, so the domain leaves reset two edges of
+its clock sooner and every edge of the core's schedule comes two ``clk`` edges earlier (new
+sample 0 of block 0 is taken at E7).
+
 Partition ports
 ---------------
 

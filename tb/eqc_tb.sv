@@ -25,6 +25,10 @@ module eqc_tb;
   // edge, counted from E0, at which the testbench samples sym_valid of symbol 0
   localparam int SYMBOL0_EDGE = SAMPLE0_EDGE + SYM_LATENCY + 1;
 
+  // test_mode bypasses both stages of every reset synchronizer, so each domain leaves reset two
+  // edges of its clock sooner and the core's whole schedule moves two edges earlier
+  localparam int RESET_SYNC_EDGES = 2;
+
   // Reset bounds of the interface, counted in edges at which the reset input is low. The monitors
   // sample before each edge, so a value launched at edge k is seen at edge k + 1. sym_valid is
   // launched low at the first clk edge of rst_n. No reg_clk edge of rst_n raises reg_ack, so a
@@ -69,6 +73,7 @@ module eqc_tb;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic smp_valid [8];
   logic [7:0] smp_i [8];
   logic [7:0] smp_q [8];
@@ -89,7 +94,7 @@ module eqc_tb;
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (40'h0),
     .scan_out   (scan_out),
     .smp0_valid (smp_valid[0]),
@@ -143,7 +148,7 @@ module eqc_tb;
     if (!failed) begin
       failed = 1'b1;
       $display("%0.3f ns, clk edge %0d%s: %s", $realtime, edge_index, activity, message);
-      $display("BENCH FAIL: %s", message);
+      $display("BENCH FAIL: %s%s", message, activity);
       $finish;
     end
   endfunction
@@ -385,6 +390,7 @@ module eqc_tb;
   int core_low_edges = 0;
   int releases = 0;
   int epoch_e0 = -1;
+  int epoch_lead = 0;
   bit epoch_open = 1'b0;
   int epoch_symbols = 0;
   int epoch_first_word = 0;
@@ -417,6 +423,7 @@ module eqc_tb;
     releases++;
     epoch_open = 1'b1;
     epoch_e0 = edge_index;
+    epoch_lead = (test_mode === 1'b1) ? RESET_SYNC_EDGES : 0;
     epoch_symbols = 0;
     last_symbol_edge = -1;
     value_checks = 0;
@@ -487,7 +494,7 @@ module eqc_tb;
     if (block > CENTRE_TAP_BLOCKS) begin
       return;
     end
-    first_edge = epoch_e0 + SAMPLE0_EDGE + 32 * block - 32;
+    first_edge = epoch_e0 + SAMPLE0_EDGE - epoch_lead + 32 * block - 32;
     if (first_edge + 64 > edge_index || first_edge <= edge_index - HISTORY) begin
       return;
     end
@@ -531,8 +538,8 @@ module eqc_tb;
     if (epoch_open) begin
       if (sym_valid === 1'b1) begin
         if (last_symbol_edge < 0) begin
-          if (check_latency && edge_index - epoch_e0 != SYMBOL0_EDGE) begin
-            fail($sformatf("symbol 0 is seen at edge E0 + %0d, not E0 + %0d", edge_index - epoch_e0, SYMBOL0_EDGE));
+          if (check_latency && edge_index - epoch_e0 != SYMBOL0_EDGE - epoch_lead) begin
+            fail($sformatf("symbol 0 is seen at edge E0 + %0d, not E0 + %0d", edge_index - epoch_e0, SYMBOL0_EDGE - epoch_lead));
           end
         end else if (edge_index - last_symbol_edge != 2) begin
           fail($sformatf("sym_valid is high %0d cycles after the previous symbol", edge_index - last_symbol_edge));
@@ -556,8 +563,8 @@ module eqc_tb;
         if (rst_n === 1'b1 && last_symbol_edge >= 0 && edge_index - last_symbol_edge >= 2) begin
           fail($sformatf("sym_valid is low 2 cycles after symbol %0d", epoch_symbols - 1));
         end
-        if (check_latency && rst_n === 1'b1 && last_symbol_edge < 0 && edge_index - epoch_e0 > SYMBOL0_EDGE) begin
-          fail($sformatf("no symbol 0 by edge E0 + %0d", SYMBOL0_EDGE));
+        if (check_latency && rst_n === 1'b1 && last_symbol_edge < 0 && edge_index - epoch_e0 > SYMBOL0_EDGE - epoch_lead) begin
+          fail($sformatf("no symbol 0 by edge E0 + %0d", SYMBOL0_EDGE - epoch_lead));
         end
       end else begin
         fail("sym_valid is unknown after reset");
@@ -1213,6 +1220,50 @@ module eqc_tb;
     expect_static_registers($sformatf("after %s", which));
   endtask
 
+  // test_mode high with scan_en low, so both resets act without their synchronizers
+  task automatic bypassed_resets();
+    logic [31:0] data;
+    realtime request_ns;
+    int handshake;
+    int after_release;
+
+    activity = ", test_mode high";
+    traffic = TRAFFIC_FULL;
+    @(negedge clk);
+    test_mode = 1'b1;
+
+    // accesses with both resets released
+    write_static(ADDR_MU, 32'd13);
+    write_static(ADDR_TRAIN_SEED, 32'h1234);
+    expect_static_registers("with test_mode high");
+
+    // The synchronizer would hold the port for two more reg_clk edges after reg_rst_n rises. The
+    // single cycle of slack covers a clk period that does not divide the reg_clk period.
+    @(negedge reg_clk);
+    request_ns = $realtime;
+    read_register(ADDR_ID, data);
+    handshake = int'((ack_seen_ns - request_ns) / REG_PERIOD);
+    port_reset(PORT_RESET_CYCLES);
+    request_ns = $realtime;
+    first_access_after("reg_rst_n with test_mode high");
+    after_release = int'((ack_seen_ns - request_ns) / REG_PERIOD);
+    $display("with test_mode high a handshake takes %0d reg_clk cycles, %0d from the release of reg_rst_n", handshake,
+             after_release);
+    if (after_release > handshake + 1) begin
+      fail($sformatf("the access raised with the release of reg_rst_n took %0d reg_clk cycles, an undisturbed one %0d, so the port left reset late",
+                     after_release, handshake));
+    end
+    expect_static_registers("after reg_rst_n with test_mode high");
+
+    // the symbol monitor expects symbol 0 two edges sooner in this epoch
+    core_reset(CORE_RESET_CYCLES);
+    reset_shadow();
+    @(negedge reg_clk);
+    first_access_after("rst_n with test_mode high");
+    check_after_core_reset("rst_n with test_mode high");
+    activity = "";
+  endtask
+
   task automatic run_resets();
     int variant;
 
@@ -1263,6 +1314,8 @@ module eqc_tb;
         end
       endcase
     end
+
+    bypassed_resets();
   endtask
 
   // shortest closing fade on every aperture, seen through STATUS alone

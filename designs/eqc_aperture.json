@@ -32,6 +32,8 @@
   "bench": {
     "top": "eqc_tb",
     "files": [
+      "rtl/models/INVx1_ASAP7_75t_R.sv",
+      "rtl/models/AO22x1_ASAP7_75t_R.sv",
       "rtl/eqc_sync.sv",
       "rtl/eqc_reset_sync.sv",
       "rtl/eqc_rot45.sv",

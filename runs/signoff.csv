@@ -21,16 +21,16 @@ eqc_top,bench_idle_end_ns,8073.5
 eqc_top,bench_idle_start_ns,3794.5
 eqc_top,bench_steady_end_ns,13632.5
 eqc_top,bench_steady_start_ns,706.5
-eqc_top,cell_area_um2,8036.19
+eqc_top,cell_area_um2,8080.41
 eqc_top,core_area_um2,113408
 eqc_top,die_area_um2,114988
-eqc_top,excepted_endpoints,2676
+eqc_top,excepted_endpoints,1599
 eqc_top,exceptions,11
-eqc_top,hold_slack_ns,0.010283
+eqc_top,hold_slack_ns,0.00775
 eqc_top,max_delays_ns,1
 eqc_top,period_ns,1
-eqc_top,power_mw,403.426
-eqc_top,setup_slack_ns,0.043845
-eqc_top,synth_cells,44792
+eqc_top,power_mw,403.123
+eqc_top,setup_slack_ns,0.028567
+eqc_top,synth_cells,45362
 eqc_top,timed_endpoints,38957
-eqc_top,wire_length_um,326878
+eqc_top,wire_length_um,340852

@@ -6,7 +6,7 @@ once and placed eight times, in two rows of four along a horizontal spine. The n
 placed R0 with its outer edge on the die's north edge, and the south row is the same partition
 flipped about X (MX). The spine holds the top ``eqc_top``. Each partition routes on M1 to M6 and
 offers its supplies as M6 straps. The top routes signals up to M7 and carries power on an M8 and
-M9 mesh that reaches the partitions through sparse M7 straps. The clock runs at 1.0 GHz, with
+M9 mesh that reaches the partitions through M7 straps. The clock runs at 1.0 GHz, with
 setup uncertainty 30 ps and hold uncertainty 8 ps, at the slow corner (SS, 0.63 V, 100 C) for
 setup and at both corners for hold.
 
@@ -137,7 +137,7 @@ The static drop limit of 3% of the supply is split between the levels, since the
 The partition takes 0.75% and the top 2.25%. Inside a partition the current flows only from the
 M6 straps, which the top feeds along their whole length, down 5.4 um of M5 and half a row pitch
 of rail, so a quarter of the budget is ample. The top carries the whole die's current from the
-bumps through M9, M8 and the sparse M7 straps, and needs the rest. At placement, with the
+bumps through M9, M8 and the M7 straps, and needs the rest. At placement, with the
 switching activity estimated and no clock tree yet, the partition's drop was 0.5% at the root
 clock gate, which then drives the whole clock net alone, and under 0.16% at every other cell.
 On the routed partition, with the workload's activity (46 mW, 21.5 mW of it in the memories),
@@ -535,12 +535,23 @@ the M8 to M9 arrays to 0.114 um.
      - the top's rows
    * - M7
      - 0.544
-     - 10.8
+     - 5.4
      - the whole core, joined to the partitions' M6 pins
-   * - M8, M9
-     - 1.6
-     - 21.6
-     - the whole core; M9 holds the supply pins
+   * - M8
+     - 2.0
+     - 6.4
+     - the whole core
+   * - M9
+     - 2.0
+     - 10.8
+     - the whole core, and the supply pins
+
+Each partition draws about 65 mA through its M6 pins, and M7 is the thinnest layer of the path
+from the M9 pins to them, so the M7 straps set most of the drop. With only the partitions' power
+(45.8 mW each, from their own run) on the routed top of run t6, the worst drop was 24.6 mV with
+M7 every 10.8 um and M8 and M9 1.6 um wide every 21.6 um, 17.5 mV with M7 every 5.4 um, and 9.1
+mV with the grid above, whose M8 straps are the widest the layer allows. Denser M9 straps changed
+nothing. The M7 straps take about a fifth of the layer's tracks, where the top's signals use 1%.
 
 The platform gives M8 and M9 no resistance, which stops the flow's drop analysis. The final
 report's hook (``flow/top/final_report.tcl``) sets them to the extraction rules' 8.4e-3 and
@@ -635,7 +646,12 @@ shortens the insertion delay that the top's flip-flops must match, and its own s
 at 30 ps, so that it spends none on timing. ``reg_clk`` has a tree of six buffers at the east
 end. After the tree, ``flow/top/clock_finish.tcl`` reads the constraints again, so that the port
 budgets count from the registers' mean arrival, prints the trunk and the arrival at every
-partition pin, and repairs setup and hold at both corners with a hold margin of 10 ps.
+partition pin, and repairs setup and hold at both corners with a hold margin of 10 ps. The
+inputs of the seven core chains (``scan_in[38:32]``) get 80 ps more hold there. Flat timing
+across both levels counts them from the mean arrival over the port registers of both levels,
+which at the fast corner is about 75 ps ahead of the top's own because the partitions' input
+registers count too, and without the extra margin the chains' first flip-flops missed hold by
+31.4 ps in that reading (run t6). With it the flat hold slack is +10.0 ps (run t7).
 
 .. list-table:: Top clock tree, extracted, nominal (no derate), ps (run t5)
    :header-rows: 1
@@ -719,13 +735,14 @@ partition's register files are empty cells in both streams (``GDS_ALLOW_EMPTY``)
    The routed top, drawn by ``flow/scripts/picture.tcl`` without the supply nets
    (``make top-routed-picture``).
 
-The sign-off command's whole run on this layout (run t5) passes slack, clocks, electrical,
-routing, LVS and the static drop (0.82% against 2.25%). Setup is +43.8 ps at the slow corner and
-hold +10.3 ps at the fast one. DRC fails only on M4.W.3, with 756 markers that all lie inside the
-partitions over their register files, where the partition's memory grid lands V4 vias on M4
-supply bars that the empty register-file cells do not stream. The check of the levels passes on
-the partition's current layout, whose whole run passed. The open items are listed in
-``signoff/pending``.
+The table above is from run t5. The top was then rebuilt with the reset bypass built from kit
+cells, the denser grid over the partitions and the extra hold margin on the top chains' scan
+inputs (run t7). On that layout the sign-off command's whole run passes slack (setup +28.6 ps at
+the slow corner, hold +7.8 ps at the fast one), clocks, crossings, routing, LVS, DRC and the
+static drop (1.29% on VDD and 1.31% on VSS against 2.25%). The 756 M4.W.3 markers of run t6 lay
+inside the partitions over their register files, where the partition's earlier memory grid
+landed V4 vias on M4 supply bars that the empty register-file cells do not stream; they are gone
+with the partition GDS of run r16.
 
 Top flow
 --------

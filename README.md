@@ -11,45 +11,56 @@ hardened partition, with 24 register-file macros, along a spine that holds the t
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top (run t5, drawn by `flow/scripts/picture.tcl`): eight partitions in two rows, the
+The routed top (run t7, drawn by `flow/scripts/picture.tcl`): eight partitions in two rows, the
 south row flipped, and the spine with the combiner, inverse transform, slicer and error
 transform between them. The soft output and register port are on the east edge.
 
 ## Status
 
-**Not signed off.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of the
-sign-off command (run r16, on the memory grid that clears rule M4.W.3 over the register files). The top `eqc_top` is routed to GDS, and its whole run (run t6) gives
-SIGNOFF FAIL. Setup, hold, clocks, routing, LVS, gatesim, equivalence and the levels check pass.
-Open in `signoff/pending`, with their figures: the static drop of the top with the partitions'
-power (3.53% against 2.25%), 756 DRC markers of rule M4.W.3 inside the partitions over the
-register files, the reset crossing through the register port's synchronizer bypass, and the
-mutant bar (25 of 30 for 26). Flat timing across both levels misses hold by 31.4 ps at the fast
-corner on the top's scan inputs. RTL freeze is not declared yet, because the reset crossing
-needs an RTL change. The top's figures come from the layouts built from commit 3d89b40, with the partition GDS of run r15; the top has not yet been run again against the partition of run r16, whose grid change should remove the DRC markers.
+**Signed off at both levels.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of
+the sign-off command (run r17), and the top `eqc_top` in its whole run on the layout with the
+partition merged in (run t8), both in modes `func` and `shift` at every corner. The pending
+list is empty. The project's own checks (`make signoff-scripts`) pass 8 of 8 on the same
+layouts. The top's layout is built from commit c504e6e and the partition's from commit
+fd82aa1, whose partition flow files are unchanged since; runs r17 and t8 were made on commits
+d3ab7ea and 78e3350, whose later changes touch only the testbench, its file lists and the documents.
+
+**RTL freeze** is declared at commit fc25d13, the last change to `rtl/`, which built the reset
+synchronizers' test-mode bypass from kit cells so that `test_mode` low blocks the raw reset (the
+crossing check of run t6). Any later RTL change needs a reason from a report, a review or a
+failing test, given in its commit. The outline that the targets lead to (partition core 100.656
+by 100.71 um in a die of 104.976 by 105.03 um; top die 454.032 by 253.26 um) is derived in
+`doc/specification.rst` under Outline.
+
+Still short of the plan, though no limit binds it: the insertion delay is 409 ps at the slow
+corner against the plan's 300 ps, because the partitions' own trees take 192 to 264 ps behind
+pins that the top reaches in about 140 ps. Mutants that survive at both levels are listed with
+their reasons in `doc/verification.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, setup 30 ps, hold 8 ps | setup +24.8 ps (SS), hold +9.5 ps (FF) | sign-off r16 |
-| core clock, top | as above | setup +43.8 ps (SS), hold +10.3 ps (FF) | sign-off t6 |
-| flat timing, both levels | no negative slack | setup +9.5 ps (SS); hold −31.4 ps (FF) on `scan_in[38:32]` | `make signoff-flat-timing` |
+| core clock, partition | 1.0 GHz at SS, setup 30 ps, hold 8 ps | setup +24.8 ps (SS), hold +9.5 ps (FF) | sign-off r17 |
+| core clock, top | as above | setup +28.6 ps (SS), hold +7.8 ps (FF) | sign-off t8 |
+| flat timing, both levels | no negative slack | setup +10.8 ps (SS), hold +10.0 ps (FF) | `make signoff-flat-timing` |
 | throughput | 2.0 cycles a symbol at most | 2.0 | testbench `workload` |
 | adaptation loop | 240 cycles at most, target 170 | 166 | RTL schedule, asserted in every run |
 | legs | equal, at most three stations | all eight legs and every error path three | `make signoff-leg-table` |
-| skew across both levels | 100 ps | 70.6 ps (SS), 78.5 ps (FF) | `make signoff-clock-skew` |
-| insertion delay | about 300 ps (plan) | 389 ps mean (SS) | `make signoff-clock-skew` |
-| partition utilization | 54% | 55.4% (final), 54.1% (placed) | `make signoff-partition-floorplan`, r4 |
+| skew across both levels | 100 ps | 42.5 ps (SS), 71.8 ps (FF) | `make signoff-clock-skew` |
+| insertion delay | about 300 ps (plan) | 409 ps mean (SS) | `make signoff-clock-skew` |
+| partition utilization | 54% | 55.2% (final), 54.1% (placed) | `make signoff-partition-floorplan`, r4 |
 | channels | 12 um at most | 9.936 um | `make signoff-partition-floorplan` |
-| SLVT share | 32% of cells at most | 9.5% partition, 6.9% top | `make signoff-threshold-mix` |
-| idle standard-cell power | 15% of full load at most | 2.2% | `make signoff-idle-power` |
-| static IR drop | 0.75% partition, 2.25% top | 0.42%, 3.53% | sign-off r16, t6 |
-| DRC | no class beyond a stock block's | partition clean; top 756 M4.W.3 | sign-off r15, t6 |
+| SLVT share | 32% of cells at most | 10.1% partition, 7.9% top | `make signoff-threshold-mix` |
+| idle standard-cell power | 15% of full load at most | 2.3% | `make signoff-idle-power` |
+| static IR drop | 0.75% partition, 2.25% top | 0.42%, 1.31% | sign-off r17, t8 |
+| DRC | no class beyond a stock block's | both clean | sign-off r17, t8 |
 | scan | four chains a partition, 7 + 1 at the top | all 40 chains shift (1,595 to 1,596 in a partition, 1,339 to 1,340 and 63 at the top) | `make signoff-scan-shift` |
-| mutants | 85% of 30, 70% of 20 control | partition 26 and 16; top 25 and 15 | sign-off r15, t6 |
-| coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.1% | sign-off r15, t6 |
-| cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 44,792 synthesized | sign-off r15, t6 |
+| mutants | 85% of 30, 70% of 20 control | partition 26 and 16; top 26 and 15 | sign-off r17, t8 |
+| coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r17, t8 |
+| cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 45,362 synthesized | sign-off r17, t8 |
 
-The memories have only a typical timing view, so every slack that rests on them is an estimate
-(they carry a 10% derate).
+The project's checks were run on the layouts of runs r17 and t8. `make ci` passed (10 of 10) in
+a fresh clone with an empty HOME on commit 78e3350. The memories have only a typical timing
+view, so every slack that rests on them is an estimate (they carry a 10% derate).
 
 ## Layout of the repository
 

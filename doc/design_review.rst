@@ -49,7 +49,8 @@ First review
      - The gate closes only after more than 96 invalid samples in a row, no slot flag set, no
        clean block in the forward pipeline and an empty update pipeline.
      - ``+test=fade_phase``: fades starting in every cycle of the 64-cycle adapted period,
-       symbols compared with the model after every wake-up
+       symbols compared with the model after every wake-up; ``+test=registers``: the edge at
+       which the gate closes, through ``STATUS`` reads of a 97-sample fade in every phase
    * - R5
      - Parity and slot pointer on the gated clock inverted after a fade of an odd number of
        blocks, pairing X of one block with E of the next.

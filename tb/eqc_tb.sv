@@ -42,6 +42,12 @@ module eqc_tb;
   localparam int CENTRE_TAP_BLOCKS = 6;
   localparam int SYMBOL_TOLERANCE = 2;
 
+  // The top launches block b's frame at edge E0 + 6 + 32 b. A write requested at the first reg_clk
+  // falling edge 2 edges or more after that is carried out by edge 6 + 32 b + 23, so it applies from
+  // block b + 1.
+  localparam int FRAME_LAUNCH_EDGE = 6;
+  localparam int WRITE_AFTER_LAUNCH = 2;
+
   localparam int ACCESS_TIMEOUT = 64;
 
   // Gate timing run. Every aperture repeats the shortest fade that closes its gate, in a period
@@ -306,6 +312,9 @@ module eqc_tb;
   traffic_t traffic = TRAFFIC_NONE;
   logic [7:0] traffic_mask = 8'h00;
   int fade_left [8];
+  int planned_fade_aperture = -1;
+  int planned_fade_first_edge = 0;
+  int planned_fade_end_edge = 0;
   bit history_clean [0:HISTORY-1];
   int history_i [0:HISTORY-1];
   int history_q [0:HISTORY-1];
@@ -333,7 +342,8 @@ module eqc_tb;
       for (int a = 0; a < 8; a++) begin
         logic valid;
         case (traffic)
-          TRAFFIC_FULL: valid = 1'b1;
+          TRAFFIC_FULL: valid = a != planned_fade_aperture || edge_number < planned_fade_first_edge
+                                || edge_number >= planned_fade_end_edge;
           TRAFFIC_MASK: valid = traffic_mask[a];
           TRAFFIC_RANDOM: begin
             if (fade_left[a] > 0) begin
@@ -400,6 +410,8 @@ module eqc_tb;
   int last_symbol_edge = -1;
   int compared_symbols = 0;
   int value_checks = 0;
+  int centre_first_block = 1;
+  int centre_last_block = CENTRE_TAP_BLOCKS;
   int steady_from_edge = -1;
   int steady_first_edge = -1;
   int steady_last_edge = -1;
@@ -473,7 +485,8 @@ module eqc_tb;
     end
   endfunction
 
-  // block 0 after a core reset is never clean, and blocks 1 to 6 see the centre taps
+  // block 0 after a core reset is never clean, and blocks 1 to 6 see the centre taps, or the blocks
+  // of the window that a run sets after a weight initialization
   function automatic void check_symbol_value(int index, logic [7:0] got_i, logic [7:0] got_q);
     int block;
     int position;
@@ -491,7 +504,7 @@ module eqc_tb;
       value_checks++;
       return;
     end
-    if (block > CENTRE_TAP_BLOCKS) begin
+    if (block < centre_first_block || block > centre_last_block) begin
       return;
     end
     first_edge = epoch_e0 + SAMPLE0_EDGE - epoch_lead + 32 * block - 32;
@@ -510,8 +523,8 @@ module eqc_tb;
     want_q = (want_q + 4) >>> 3;
     if (want_i - int'($signed(got_i)) > SYMBOL_TOLERANCE || int'($signed(got_i)) - want_i > SYMBOL_TOLERANCE ||
         want_q - int'($signed(got_q)) > SYMBOL_TOLERANCE || int'($signed(got_q)) - want_q > SYMBOL_TOLERANCE) begin
-      $display("symbol %0d (block %0d, kept sample %0d) after the core reset: expected I %0d Q %0d within %0d, got I %0d Q %0d",
-               index, block, position, want_i, want_q, SYMBOL_TOLERANCE, $signed(got_i), $signed(got_q));
+      $display("symbol %0d (block %0d, kept sample %0d) of reset epoch %0d: expected I %0d Q %0d within %0d, got I %0d Q %0d",
+               index, block, position, releases, want_i, want_q, SYMBOL_TOLERANCE, $signed(got_i), $signed(got_q));
       fail($sformatf("symbol %0d differs from the centre-tap output", index));
     end
     value_checks++;
@@ -1212,12 +1225,62 @@ module eqc_tb;
     expect_register(ADDR_AP_ENABLE, shadow[ADDR_AP_ENABLE[3:0]], $sformatf("first access after %s", which));
   endtask
 
+  function automatic int block_edge(int block);
+    return epoch_e0 + SAMPLE0_EDGE - epoch_lead + 32 * block;
+  endfunction
+
   task automatic check_after_core_reset(string which);
     wait (edge_index >= epoch_e0 + SYMBOL0_EDGE + 2 * 16 * (CENTRE_TAP_BLOCKS + 1) + 4);
     if (value_checks < 16 * CENTRE_TAP_BLOCKS) begin
       fail($sformatf("only %0d symbols after %s could be checked against the samples", value_checks, which));
     end
     expect_static_registers($sformatf("after %s", which));
+  endtask
+
+  // Aperture 0 takes its last valid sample 50 edges before the initialization block and fades while
+  // the initialization is under way. It wakes 5 edges before a later block, and from the block after
+  // that every leg must again be the centre-tap output.
+  task automatic init_during_fade();
+    int launch_block;
+    int init_block;
+    int wake_block;
+    int write_edge;
+    int last_edge;
+    int checks_before;
+
+    activity = ", weight initialization during a fade";
+    traffic = TRAFFIC_FULL;
+
+    // weights moved off the centre taps, then adaptation off
+    write_static(ADDR_CTRL, 32'h3);
+    write_static(ADDR_MU, 32'(MU_MIN));
+    wait_cycles(12 * 32);
+    write_static(ADDR_CTRL, 32'h2);
+    wait_cycles(8 * 32);
+
+    launch_block = (edge_index - epoch_e0 - FRAME_LAUNCH_EDGE) / 32 + 2;
+    init_block = launch_block + 1;
+    wake_block = init_block + 6;
+    planned_fade_first_edge = block_edge(init_block) - 49;
+    planned_fade_end_edge = block_edge(wake_block) - 5;
+    planned_fade_aperture = 0;
+    write_edge = epoch_e0 - epoch_lead + FRAME_LAUNCH_EDGE + 32 * launch_block + WRITE_AFTER_LAUNCH;
+    wait (edge_index >= write_edge);
+    @(negedge reg_clk);
+    write_register(ADDR_WEIGHT_INIT, 32'hff);
+
+    checks_before = value_checks;
+    centre_first_block = wake_block + 1;
+    centre_last_block = wake_block + CENTRE_TAP_BLOCKS;
+    last_edge = block_edge(centre_last_block) + SYM_LATENCY + 32 + 2;
+    wait (edge_index >= last_edge);
+    if (value_checks - checks_before < 16 * CENTRE_TAP_BLOCKS) begin
+      fail($sformatf("only %0d symbols after the wake-up could be checked against the samples", value_checks - checks_before));
+    end
+    planned_fade_aperture = -1;
+    centre_first_block = 1;
+    centre_last_block = CENTRE_TAP_BLOCKS;
+    activity = "";
   endtask
 
   // test_mode high with scan_en low, so both resets act without their synchronizers
@@ -1315,6 +1378,7 @@ module eqc_tb;
       endcase
     end
 
+    init_during_fade();
     bypassed_resets();
   endtask
 

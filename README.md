@@ -54,7 +54,7 @@ their reasons in `doc/verification.rst`.
 | static IR drop | 0.75% partition, 2.25% top | 0.42%, 1.31% | sign-off r17, t8 |
 | DRC | no class beyond a stock block's | both clean | sign-off r17, t8 |
 | scan | four chains a partition, 7 + 1 at the top | all 40 chains shift (1,595 to 1,596 in a partition, 1,339 to 1,340 and 63 at the top) | `make signoff-scan-shift` |
-| mutants | 85% of 30, 70% of 20 control | partition 26 and 16; top 26 and 15 | sign-off r17, t8 |
+| mutants | 85% of 30, 70% of 20 control | partition 26 and 17; top 26 and 15 | design runs on 5f71cbc (r17: 26 and 16; t8: 26 and 15) |
 | coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r17, t8 |
 | cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 45,362 synthesized | sign-off r17, t8 |
 

@@ -58,7 +58,9 @@ their reasons in `doc/verification.rst`.
 | coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r17, t8 |
 | cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 45,362 synthesized | sign-off r17, t8 |
 
-The project's checks were run on commit 06a2499, on the layouts of runs r17 and t8. `make ci` passed (10 of 10) in
+The project's checks were run on commit 06a2499, on the layouts of runs r17 and t8. `make
+signoff` in a fresh clone of commit fefe9d3 rebuilt both layouts bit for bit from the sources,
+gave SIGNOFF PASS at both levels and passed the project's checks 8 of 8 (run c1). `make ci` passed (10 of 10) in
 a fresh clone with an empty HOME on commit 78e3350. The memories have only a typical timing
 view, so every slack that rests on them is an estimate (they carry a 10% derate).
 

@@ -60,8 +60,8 @@ their reasons in `doc/verification.rst`.
 
 The project's checks were run on commit 06a2499, on the layouts of runs r17 and t8. `make
 signoff` in a fresh clone of commit fefe9d3 rebuilt both layouts bit for bit from the sources,
-gave SIGNOFF PASS at both levels and passed the project's checks 8 of 8 (run c1). `make ci` passed (10 of 10) in
-a fresh clone with an empty HOME on commit 78e3350. The memories have only a typical timing
+gave SIGNOFF PASS at both levels and passed the project's checks 8 of 8 (run c1). `make ci`
+passed (10 of 10) in a fresh clone with an empty HOME on commit 5617f97. The memories have only a typical timing
 view, so every slack that rests on them is an estimate (they carry a 10% derate).
 
 ## Layout of the repository

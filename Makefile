@@ -216,8 +216,8 @@ $(TOP)/finish.done: $(TOP)/finish.stamp
 	$(call flow,top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
 
-# the top's stream with the partition's merged in
-$(TOP)/gds.stamp: $(TOP)/finish.done FORCE
+# the top's stream with the partition's merged in, which is streamed first
+$(TOP)/gds.stamp: $(TOP)/finish.done $(APERTURE)/gds.done FORCE
 	$(call stamp,$@,$(TOP)/finish.stamp $(APERTURE_RESULTS)/6_final.gds)
 
 $(TOP)/gds.done: $(TOP)/gds.stamp

@@ -51,3 +51,6 @@ t7,2026-12-25,eqc_top,sign-off (whole run with --record; levels fails on the par
 r17,2026-12-25,eqc_aperture,sign-off (pass on the r16 layout; bench with the bypass models),24.8,0,9.5,0,0,5595
 t8,2026-12-25,eqc_top,sign-off (pass; whole run with --record),28.6,0,7.8,0,0,8080
 c1,2026-12-25,both,make signoff from a fresh clone of fefe9d3 (both pass; layouts bit for bit as r16 and t7),28.6,0,7.8,0,0,8080
+r18,2026-12-25,eqc_aperture,sign-off (fail: lvs and drc on the older GDS; SLVT clock tree),28.6,0,9.8,0,0,5559
+r19,2026-12-25,eqc_aperture,sign-off (pass; SLVT clock tree; ir 0.71%),28.6,0,9.8,0,0,5559
+t9,2026-12-25,eqc_top,sign-off (pass; whole run with --record; flat insertion 313 ps),59.2,0,8.7,0,0,7945

@@ -4,33 +4,33 @@ eqc_aperture,bench_idle_end_ns,8073.5
 eqc_aperture,bench_idle_start_ns,3794.5
 eqc_aperture,bench_steady_end_ns,13632.5
 eqc_aperture,bench_steady_start_ns,706.5
-eqc_aperture,cell_area_um2,5061.87
+eqc_aperture,cell_area_um2,5024.94
 eqc_aperture,core_area_um2,10137.1
 eqc_aperture,die_area_um2,11025.6
 eqc_aperture,excepted_endpoints,0
 eqc_aperture,exceptions,2
-eqc_aperture,hold_slack_ns,0.00945
+eqc_aperture,hold_slack_ns,0.009771
 eqc_aperture,period_ns,1
-eqc_aperture,power_mw,45.7891
-eqc_aperture,setup_slack_ns,0.024849
+eqc_aperture,power_mw,45.7373
+eqc_aperture,setup_slack_ns,0.028647
 eqc_aperture,synth_cells,28576
 eqc_aperture,timed_endpoints,25956
-eqc_aperture,wire_length_um,136924
+eqc_aperture,wire_length_um,136601
 eqc_top,bench_cycles_per_symbol,2
 eqc_top,bench_idle_end_ns,8073.5
 eqc_top,bench_idle_start_ns,3794.5
 eqc_top,bench_steady_end_ns,13632.5
 eqc_top,bench_steady_start_ns,706.5
-eqc_top,cell_area_um2,8080.41
+eqc_top,cell_area_um2,7944.74
 eqc_top,core_area_um2,113408
 eqc_top,die_area_um2,114988
 eqc_top,excepted_endpoints,1599
 eqc_top,exceptions,11
-eqc_top,hold_slack_ns,0.00775
+eqc_top,hold_slack_ns,0.008749
 eqc_top,max_delays_ns,1
 eqc_top,period_ns,1
-eqc_top,power_mw,403.123
-eqc_top,setup_slack_ns,0.028567
+eqc_top,power_mw,401.973
+eqc_top,setup_slack_ns,0.059186
 eqc_top,synth_cells,45362
 eqc_top,timed_endpoints,38957
-eqc_top,wire_length_um,340852
+eqc_top,wire_length_um,329496

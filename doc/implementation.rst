@@ -237,34 +237,41 @@ so that the port budgets count from the registers' mean clock arrival, and repai
 hold at both corners with a hold margin of 10 ps. The flow's own repair after the tree is off
 (``SKIP_CTS_REPAIR_TIMING``).
 
-.. list-table:: Clock tree (run r16, extracted, mode func)
+.. list-table:: Clock tree (run r19, extracted, mode func)
    :header-rows: 1
 
    * - item
      - slow corner
      - fast corner
    * - tree
-     - 243 buffers and 3 memory buffers, 5 to 6 levels
+     - 141 SLVT buffers behind the root gate in four levels, 7 on the ungated clock, 3 memory
+       buffers
      -
    * - register clock arrival, mean (sign-off)
-     - 234.4 ps
-     - 127.0 ps
-   * - register clock arrival, range
-     - 231.6 to 242.1 ps
-     - 120.5 to 133.0 ps
-   * - memory clock pins
-     - 252.9 to 268.6 ps
-     - 138.1 to 144.8 ps
+     - 171.1 ps
+     - 103.3 ps
+   * - register clock arrival, range (timer, partition constraints, derates included)
+     - 183.5 to 191.7 ps
+     - 106.4 to 117.1 ps
+   * - memory clock pins (as above)
+     - 199.5 to 201.5 ps
+     - 118.1 to 121.1 ps
    * - skew between registers (sign-off)
-     - 12.4 ps
+     - 12.2 ps
      -
 
-The insertion delay is about 65 ps under the plan's 300 ps, and the top balances its own tree to
-the figure in the partition's timing views. The memories are clocked 20 to 35 ps after the
-registers at the slow corner and 10 to 17 ps at the fast one, because each memory clock pin
-loads 25 fF. Their read paths lose that time, and their inputs gain it against the 50 ps hold
-time of the memories' typical views. Hold repair added 724 buffers, most of them on scan paths
-between neighbouring flip-flops and at the memory inputs.
+The tree takes its buffers in SLVT (``CTS_BUF_LIST`` in ``flow/aperture/layout.mk``). With the
+builder's default RVT buffers (run r17) the same four levels gave a mean register arrival of
+234.4 ps at the slow corner, and across both levels the insertion delay came to 409 ps against
+the plan's 300 ps, because the top's flip-flops must match the partitions' trees behind their
+pins. The SLVT tree brings the flat figure to 313 ps (see Top clock tree) for 95 fewer buffers,
+and costs static drop: the worst point moved to one of its large buffers and the partition's
+drop rose from 0.42% to 0.71% of the supply, against the 0.75% limit.
+
+The memories are clocked about 10 ps after the registers, because each memory clock pin loads
+25 fF. Their read paths lose that time, and their inputs gain it against the 50 ps hold time of
+the memories' typical views. Hold repair added 409 buffers (724 with the RVT tree), most of them
+on scan paths between neighbouring flip-flops and at the memory inputs.
 
 Partition routing
 -----------------
@@ -312,18 +319,18 @@ corners loaded every view gets the slow clock-to-output. The views are written f
 constraints without ``set_driving_cell``, which the model would otherwise count into every arc,
 with ``scan_en`` free, so that they hold the functional and the shift arcs, and with the
 extracted parasitics. The clock port carries the tree's own insertion delay as its clock tree
-path (252 ps late and 198 ps early at the slow corner, 140 ps and 108 ps at the fast one, at a
-sharp input edge, derates included).
+path (167 ps late and 137 ps early at the slow corner, 107 ps and 87 ps at the fast one, at a
+sharp input edge, derates included; run r19).
 
 Partition sign-off
 ------------------
 
 ``signoff run signoff/eqc_aperture.toml`` judges the partition on its own, from the synthesized
-netlist, the final DEF and the GDS. The whole run of r16 gives SIGNOFF PASS with 27 checks
+netlist, the final DEF and the GDS. The whole run of r19 gives SIGNOFF PASS with 27 checks
 passed and none pending. Every figure that rests on the memories' timing or power rests on their
 typical-only views and is an estimate.
 
-.. list-table:: Partition at sign-off (run r16)
+.. list-table:: Partition at sign-off (run r19)
    :header-rows: 1
 
    * - target
@@ -331,38 +338,39 @@ typical-only views and is an estimate.
      - result
    * - setup slack, func, slow corner
      - 0 ps, with 30 ps of uncertainty and 5% derates
-     - 24.8 ps
+     - 28.6 ps
    * - hold slack, func and shift, fast corner
      - 0 ps, with 8 ps of uncertainty, and 4 to 6 ps kept for flat timing
-     - 9.5 ps (28.6 ps at the slow corner)
+     - 9.8 ps (28.6 ps at the slow corner)
    * - shift mode at 10 ns, setup, slow corner
      - 0 ps
-     - 9,025 ps
+     - 9,029 ps
    * - register clock arrival, slow corner
-     - about 300 ps
-     - 234.4 ps
+     - about 300 ps across both levels
+     - 171.1 ps
    * - skew between registers
      - within the 100 ps of both levels
-     - 12.4 ps, registers on port paths 7.3 ps from the mean
+     - 12.2 ps, registers on port paths at most 6.7 ps from the mean
    * - clock pin slew, typical corner
      - 60 ps
-     - 25.7 ps
-   * - static drop, at 45.8 mW (21.5 mW in the memories)
+     - 27.6 ps
+   * - static drop, at 45.7 mW (21.5 mW in the memories)
      - 0.75%
-     - 0.42% (2.9 mV)
+     - 0.71% (4.95 mV)
    * - router and DRC markers
      - none
      - none beyond the 11 rules that stock blocks break
    * - SLVT cells
      - 32%
-     - 10.1% of 30,858 cells
+     - 10.7% of 30,450 cells
    * - utilization, cells, taps and memories over the core
      - 54% at placement
-     - 54.1% placed, 55.2% routed
+     - 54.1% placed, 54.8% routed
 
-The utilization grows by the clock tree and 724 hold buffers after placement. The sign-off DRC
+The utilization grows by the clock tree and 409 hold buffers after placement. The sign-off DRC
 runs the deck on 36 of the die's 121 windows. Over the memories, where the grid was changed
-last, the GDS was also checked in three clips by hand (run r16).
+last, the GDS of run r16 was also checked in three clips by hand; that was not repeated on the
+layout of run r19, whose grid is the same.
 
 Top floorplan
 -------------
@@ -640,50 +648,51 @@ pin, and the second at the spine's centre at the foot of the channel between ``u
 spine to the eight partition clock pins, to the clusters of the top's flip-flops and to the top's
 own clock gate (``u_datapath_gate``), whose branch is balanced with the rest. The partitions'
 timing views give the delay of each partition's own tree behind its pin as a clock tree path
-(192 to 222 ps at the slow corner to its flip-flops, 264 to 294 ps to its memories), and the
-builder balances the top's flip-flops to it. Its buffers are SLVT (BUFx8 to BUFx24), which
-shortens the insertion delay that the top's flip-flops must match, and its own skew is bounded
-at 30 ps, so that it spends none on timing. ``reg_clk`` has a tree of six buffers at the east
-end. After the tree, ``flow/top/clock_finish.tcl`` reads the constraints again, so that the port
-budgets count from the registers' mean arrival, prints the trunk and the arrival at every
-partition pin, and repairs setup and hold at both corners with a hold margin of 10 ps. The
+(137 to 167 ps at the slow corner, early to late at a sharp edge, and 87 to 107 ps at the fast
+one), and the builder balances the top's flip-flops to it. Its buffers are SLVT (BUFx8 to
+BUFx24), which shortens the insertion delay that the top's flip-flops must match, and its own
+skew is bounded at 30 ps, so that it spends none on timing. ``reg_clk`` has a tree of six buffers
+at the east end. After the tree, ``flow/top/clock_finish.tcl`` reads the constraints again, so
+that the port budgets count from the registers' mean arrival, prints the trunk and the arrival at
+every partition pin, and repairs setup and hold at both corners with a hold margin of 10 ps. The
 inputs of the seven core chains (``scan_in[38:32]``) get 80 ps more hold there. Flat timing
 across both levels counts them from the mean arrival over the port registers of both levels,
 which at the fast corner is about 75 ps ahead of the top's own because the partitions' input
 registers count too, and without the extra margin the chains' first flip-flops missed hold by
-31.4 ps in that reading (run t6). With it the flat hold slack is +10.0 ps (run t7).
+31.4 ps in that reading (run t6). With it the flat hold slack is +8.8 ps (run t9).
 
-.. list-table:: Top clock tree, extracted, nominal (no derate), ps (run t5)
+.. list-table:: Top clock tree, extracted, nominal (no derate), ps (run t9)
    :header-rows: 1
 
    * - item
      - slow corner
      - fast corner
    * - partition clock pins
-     - 137 to 149
-     - 95 to 104
+     - 133 to 152
+     - 91 to 110
    * - top flip-flops (9,376 clock pins)
-     - 400 to 417, mean 411
-     - 271 to 284, mean 278
+     - 292 to 313, mean 303
+     - 188 to 207, mean 198
    * - partitions' flip-flops, behind their pins
-     - 329 to 370
-     -
+     - 283 to 310, mean 297
+     - 180 to 209, mean 195
    * - partitions' memory clock pins
-     - up to 413
-     -
+     - 298 to 319
+     - 191 to 212
    * - skew across both levels
-     - 89
-     -
+     - 36
+     - 33
    * - ``reg_clk`` flip-flops
-     - 88 to 102
-     - 56 to 66
+     - 107 to 110
+     - 71 to 73
 
-The skew across both levels is 89 ps without derates. With the 5% derates, early against late,
-the timer gives 115 ps. The insertion delay at the top's flip-flops is about 410 ps, not the
-300 ps of the plan. The partitions' pins cannot be reached in less than about 140 ps along the
-trunk and the spine, and their own trees add 192 to 264 ps, so the top's flip-flops must sit near
-400 ps to match them. Because the builder balances the top to the partitions' latest clock pins,
-the memories, the partitions' flip-flops arrive 40 to 80 ps before the top's.
+The insertion delay is about 300 ps at the slow corner, as the plan asks: 303 ps at the top's
+flip-flops and 297 ps at the partitions' without derates, and a mean of 313 ps over both levels
+with the 5% late derate (``make signoff-clock-skew``). The partitions' pins cannot be reached in
+less than about 140 ps along the trunk and the spine, and the partitions' SLVT trees add about
+155 ps behind them. With the RVT trees of run r17 the same top came to about 410 ps (run t7). The
+skew across both levels is 36 ps without derates, and 38.1 ps with the derates, early against
+late.
 
 Top routing
 -----------
@@ -732,7 +741,7 @@ partition's register files are empty cells in both streams (``GDS_ALLOW_EMPTY``)
 .. figure:: images/top_routed.png
    :width: 100%
 
-   The routed top, drawn by ``flow/scripts/picture.tcl`` without the supply nets
+   The routed top of run t9, drawn by ``flow/scripts/picture.tcl`` without the supply nets
    (``make top-routed-picture``).
 
 The table above is from run t5. The top was then rebuilt with the reset bypass built from kit
@@ -742,7 +751,10 @@ the slow corner, hold +7.8 ps at the fast one), clocks, crossings, routing, LVS,
 static drop (1.29% on VDD and 1.31% on VSS against 2.25%). The 756 M4.W.3 markers of run t6 lay
 inside the partitions over their register files, where the partition's earlier memory grid
 landed V4 vias on M4 supply bars that the empty register-file cells do not stream; they are gone
-with the partition GDS of run r16.
+with the partition GDS of run r16. The top was rebuilt once more on the views of the partition
+with its SLVT tree (run t9). Its whole sign-off run passes with setup +59.2 ps at the slow corner,
+hold +8.7 ps at the fast one and the same static drop, and the routed picture above is from that
+run.
 
 Top flow
 --------

@@ -11,19 +11,20 @@ hardened partition, with 24 register-file macros, along a spine that holds the t
 
 ![routed top](doc/images/top_routed.png)
 
-The routed top (run t7, drawn by `flow/scripts/picture.tcl`): eight partitions in two rows, the
+The routed top (run t9, drawn by `flow/scripts/picture.tcl`): eight partitions in two rows, the
 south row flipped, and the spine with the combiner, inverse transform, slicer and error
 transform between them. The soft output and register port are on the east edge.
 
 ## Status
 
 **Signed off at both levels.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of
-the sign-off command (run r17), and the top `eqc_top` in its whole run on the layout with the
-partition merged in (run t8), both in modes `func` and `shift` at every corner. The pending
+the sign-off command (run r19), and the top `eqc_top` in its whole run on the layout with the
+partition merged in (run t9), both in modes `func` and `shift` at every corner. The pending
 list is empty. The project's own checks (`make signoff-scripts`) pass 8 of 8 on the same
-layouts. The top's layout is built from commit c504e6e and the partition's from commit
-fd82aa1, whose partition flow files are unchanged since; runs r17 and t8 were made on commits
-d3ab7ea and 78e3350, whose later changes touch only the testbench, its file lists and the documents.
+layouts. Both layouts are built from commit 993e926, which gave the partition's clock tree SLVT
+buffers; the top's flow files are unchanged since commit c504e6e. Runs r19 and t9 were made on
+commit 7a7bb43, whose only change after 993e926 is the order of the two GDS streams in the
+Makefile.
 
 **RTL freeze** is declared at commit fc25d13, the last change to `rtl/`, which built the reset
 synchronizers' test-mode bypass from kit cells so that `test_mode` low blocks the raw reset (the
@@ -32,36 +33,38 @@ failing test, given in its commit. The outline that the targets lead to (partiti
 by 100.71 um in a die of 104.976 by 105.03 um; top die 454.032 by 253.26 um) is derived in
 `doc/specification.rst` under Outline.
 
-Still short of the plan, though no limit binds it: the insertion delay is 409 ps at the slow
-corner against the plan's 300 ps, because the partitions' own trees take 192 to 264 ps behind
-pins that the top reaches in about 140 ps. Mutants that survive at both levels are listed with
-their reasons in `doc/verification.rst`.
+The insertion delay now meets the plan's 300 ps at the slow corner (303 ps at the top's
+flip-flops without derates, 313 ps mean over both levels with the 5% late derate). With the
+partition's tree in RVT it was 409 ps (run t7). The partition's static drop rose with the SLVT
+tree from 0.42% to 0.71%, against its limit of 0.75%. Mutants that survive at both levels are
+listed with their reasons in `doc/verification.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS, setup 30 ps, hold 8 ps | setup +24.8 ps (SS), hold +9.5 ps (FF) | sign-off r17 |
-| core clock, top | as above | setup +28.6 ps (SS), hold +7.8 ps (FF) | sign-off t8 |
-| flat timing, both levels | no negative slack | setup +10.8 ps (SS), hold +10.0 ps (FF) | `make signoff-flat-timing` |
+| core clock, partition | 1.0 GHz at SS, setup 30 ps, hold 8 ps | setup +28.6 ps (SS), hold +9.8 ps (FF) | sign-off r19 |
+| core clock, top | as above | setup +59.2 ps (SS), hold +8.7 ps (FF) | sign-off t9 |
+| flat timing, both levels | no negative slack | setup +16.8 ps (SS), hold +8.8 ps (FF) | `make signoff-flat-timing` |
 | throughput | 2.0 cycles a symbol at most | 2.0 | testbench `workload` |
 | adaptation loop | 240 cycles at most, target 170 | 166 | RTL schedule, asserted in every run |
 | legs | equal, at most three stations | all eight legs and every error path three | `make signoff-leg-table` |
-| skew across both levels | 100 ps | 42.5 ps (SS), 71.8 ps (FF) | `make signoff-clock-skew` |
-| insertion delay | about 300 ps (plan) | 409 ps mean (SS) | `make signoff-clock-skew` |
-| partition utilization | 54% | 55.2% (final), 54.1% (placed) | `make signoff-partition-floorplan`, r4 |
+| skew across both levels | 100 ps | 38.1 ps (SS), 34.3 ps (FF) | `make signoff-clock-skew` |
+| insertion delay | about 300 ps (plan) | 313.1 ps mean (SS, late derate), 303 ps at the top's flip-flops without derate | `make signoff-clock-skew`, t9 |
+| partition utilization | 54% | 54.8% (final), 54.1% (placed) | `make signoff-partition-floorplan`, r4 |
 | channels | 12 um at most | 9.936 um | `make signoff-partition-floorplan` |
-| SLVT share | 32% of cells at most | 10.1% partition, 7.9% top | `make signoff-threshold-mix` |
-| idle standard-cell power | 15% of full load at most | 2.3% | `make signoff-idle-power` |
-| static IR drop | 0.75% partition, 2.25% top | 0.42%, 1.31% | sign-off r17, t8 |
-| DRC | no class beyond a stock block's | both clean | sign-off r17, t8 |
+| SLVT share | 32% of cells at most | 10.7% partition, 8.2% top | `make signoff-threshold-mix` |
+| idle standard-cell power | 15% of full load at most | 2.5% | `make signoff-idle-power` |
+| static IR drop | 0.75% partition, 2.25% top | 0.71%, 1.31% | sign-off r19, t9 |
+| DRC | no class beyond a stock block's | both clean | sign-off r19, t9 |
 | scan | four chains a partition, 7 + 1 at the top | all 40 chains shift (1,595 to 1,596 in a partition, 1,339 to 1,340 and 63 at the top) | `make signoff-scan-shift` |
-| mutants | 85% of 30, 70% of 20 control | partition 26 and 17; top 26 and 15 | design runs on 5f71cbc (r17: 26 and 16; t8: 26 and 15) |
-| coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r17, t8 |
-| cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 45,362 synthesized | sign-off r17, t8 |
+| mutants | 85% of 30, 70% of 20 control | partition 26 and 17; top 26 and 15 | sign-off r19, t9 |
+| coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r19, t9 |
+| cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 45,362 synthesized | sign-off r19, t9 |
 
-The project's checks were run on commit 06a2499, on the layouts of runs r17 and t8. `make
-signoff` in a fresh clone of commit fefe9d3 rebuilt both layouts bit for bit from the sources,
-gave SIGNOFF PASS at both levels and passed the project's checks 8 of 8 (run c1). `make ci`
-passed (10 of 10) in a fresh clone with an empty HOME on commit 5617f97. The memories have only a typical timing
+The project's checks were run on commit 993e926, on the layouts of runs r19 and t9. `make
+signoff` in a fresh clone of commit fefe9d3 rebuilt the earlier layouts (runs r16 and t7) bit for
+bit from the sources, gave SIGNOFF PASS at both levels and passed the project's checks 8 of 8
+(run c1); it has not been repeated on the current layouts. `make ci` passed (10 of 10) in a
+fresh clone with an empty HOME on commit 5617f97. The memories have only a typical timing
 view, so every slack that rests on them is an estimate (they carry a 10% derate).
 
 ## Layout of the repository

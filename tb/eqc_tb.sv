@@ -58,6 +58,14 @@ module eqc_tb;
   localparam int GATE_STAGGER = 12;
   localparam int GATE_SETTLE_EDGES = 16 * 32;
 
+  // Closing edge after an update. Every aperture takes its last valid sample after adapted block m
+  // is clean and before block m + 2 can be, each at its own edge, so the update of block m outlasts
+  // every fade and ap_active is launched low at T(m) + 261.
+  localparam int UPDATE_CLOSE_EDGE = 261;
+  localparam int UPDATE_FIRST_BLOCK = 8;
+  localparam int UPDATE_FADE_START = 31;
+  localparam int UPDATE_FADE_SPREAD = 9;
+
   // case file operations
   localparam logic [7:0] OP_CORE_RESET = 8'h01;
   localparam logic [7:0] OP_PORT_RESET = 8'h02;
@@ -71,7 +79,8 @@ module eqc_tb;
     TRAFFIC_FULL,
     TRAFFIC_MASK,
     TRAFFIC_RANDOM,
-    TRAFFIC_GATE
+    TRAFFIC_GATE,
+    TRAFFIC_UPDATE
   } traffic_t;
 
   // design under test
@@ -315,6 +324,7 @@ module eqc_tb;
   int planned_fade_aperture = -1;
   int planned_fade_first_edge = 0;
   int planned_fade_end_edge = 0;
+  int update_last_edge [8];
   bit history_clean [0:HISTORY-1];
   int history_i [0:HISTORY-1];
   int history_q [0:HISTORY-1];
@@ -354,6 +364,7 @@ module eqc_tb;
             valid = fade_left[a] == 0;
           end
           TRAFFIC_GATE: valid = gate_phase(edge_number, a) >= GATE_FADE;
+          TRAFFIC_UPDATE: valid = edge_number <= update_last_edge[a];
           default: valid = 1'b0;
         endcase
         word[17*a+16] = valid;
@@ -1382,10 +1393,14 @@ module eqc_tb;
     bypassed_resets();
   endtask
 
+  // edges from a STATUS request to the launch of the ap_active value that it returns
+  int status_delay = -1;
+
   // shortest closing fade on every aperture, seen through STATUS alone
   task automatic run_gate_edge();
     logic [31:0] data;
     int reads_in_phase [GATE_PERIOD];
+    int read_edge [GATE_PERIOD];
     int low_reads [8];
     int low_read_index [8];
     int clk_per_reg;
@@ -1422,6 +1437,7 @@ module eqc_tb;
     for (int k = 0; k < GATE_PERIOD; k++) begin
       activity = $sformatf(", STATUS read %0d of the gate pattern", k);
       reads_in_phase[gate_phase(edge_index, 0)]++;
+      read_edge[k] = edge_index;
       read_register(ADDR_STATUS, data);
       if (data[31:8] !== 24'h1 || $isunknown(data[7:0])) begin
         fail($sformatf("STATUS reads 0x%08h, where only bit 8 is set above the apertures", data));
@@ -1458,6 +1474,103 @@ module eqc_tb;
     end
     $display("%0d STATUS reads over every phase of a fade of %0d samples every %0d cycles", GATE_PERIOD, GATE_FADE,
              GATE_PERIOD);
+
+    // The closed cycle is launched at phase GATE_FADE - 1, so the read that saw it gives the delay
+    // from a request to the sampled edge. Every aperture must give the same delay.
+    status_delay = -1;
+    for (int a = 0; a < 8; a++) begin
+      int delay;
+
+      delay = ((GATE_FADE - 1 - gate_phase(read_edge[low_read_index[a]], a)) % GATE_PERIOD + GATE_PERIOD) % GATE_PERIOD;
+      if (status_delay >= 0 && delay != status_delay) begin
+        fail($sformatf("aperture %0d gives a STATUS delay of %0d edges, aperture 0 gives %0d", a, delay, status_delay));
+      end
+      status_delay = delay;
+    end
+    $display("STATUS samples ap_active as launched %0d edges after the request", status_delay);
+  endtask
+
+  // Last update as the only thing holding each gate open, read at the closing edge and one before. A
+  // request can start only every reg_clk period and T(m) moves by 32 edges a block, so one epoch
+  // reaches edges of one parity alone. A second core reset one cycle longer gives the other.
+  task automatic run_update_edge();
+    logic [31:0] data;
+    logic [7:0] want;
+    bit sampled [2];
+    int clk_per_reg;
+    int request_residue;
+    int block;
+    int offset;
+    int close_edge;
+    int request_edge;
+
+    if (status_delay < 0) begin
+      fail("the STATUS delay is unknown, since the gate_edge reads did not run");
+      return;
+    end
+    clk_per_reg = int'(REG_PERIOD / clk_period);
+    sampled[0] = 1'b0;
+    sampled[1] = 1'b0;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      activity = $sformatf(", update closing edge, core reset %0d", trial);
+      traffic = TRAFFIC_FULL;
+      for (int a = 0; a < 8; a++) begin
+        update_last_edge[a] = MAX_CYCLES;
+      end
+      @(negedge reg_clk);
+      core_reset(CORE_RESET_CYCLES + trial);
+      reset_shadow();
+      wait_cycles(1);
+      @(negedge reg_clk);
+      request_residue = edge_index % clk_per_reg;
+
+      // adapted block m and the sampled edge that one request can reach in this epoch
+      block = -1;
+      for (int b = UPDATE_FIRST_BLOCK; b < UPDATE_FIRST_BLOCK + 2 * clk_per_reg && block < 0; b += 2) begin
+        for (int o = -1; o <= 0 && block < 0; o++) begin
+          request_edge = block_edge(b) + UPDATE_CLOSE_EDGE + o - status_delay;
+          if (request_edge % clk_per_reg == request_residue) begin
+            block = b;
+            offset = o;
+          end
+        end
+      end
+      if (block < 0) begin
+        fail("no STATUS request reaches the closing edge of an update");
+        return;
+      end
+      close_edge = block_edge(block) + UPDATE_CLOSE_EDGE;
+      request_edge = close_edge + offset - status_delay;
+
+      for (int a = 0; a < 8; a++) begin
+        update_last_edge[a] = block_edge(block) + UPDATE_FADE_START + UPDATE_FADE_SPREAD * a;
+      end
+      traffic = TRAFFIC_UPDATE;
+
+      while (edge_index < request_edge) begin
+        @(negedge reg_clk);
+      end
+      if (edge_index != request_edge) begin
+        fail($sformatf("the STATUS request starts after edge %0d, not %0d", edge_index, request_edge));
+        return;
+      end
+      read_register(ADDR_STATUS, data);
+      $display("update of block %0d: STATUS sampled at edge T(%0d) + %0d reads 0x%08h", block, block,
+               UPDATE_CLOSE_EDGE + offset, data);
+      want = (offset < 0) ? 8'hff : 8'h00;
+      if (data[7:0] !== want) begin
+        fail($sformatf("STATUS reads 0x%08h at edge T(%0d) + %0d, where the update of block %0d holds every gate open until T(%0d) + %0d",
+                       data, block, UPDATE_CLOSE_EDGE + offset, block, block, UPDATE_CLOSE_EDGE));
+      end
+      sampled[offset + 1] = 1'b1;
+      traffic = TRAFFIC_FULL;
+    end
+    activity = "";
+
+    if (!sampled[0] || !sampled[1]) begin
+      fail("the two core resets did not let STATUS sample both the closing edge and the edge before it");
+    end
   endtask
 
   // watchdog
@@ -1488,9 +1601,13 @@ module eqc_tb;
       "registers": begin
         run_registers();
         run_gate_edge();
+        run_update_edge();
       end
       "resets": run_resets();
-      "gate_edge": run_gate_edge();
+      "gate_edge": begin
+        run_gate_edge();
+        run_update_edge();
+      end
       default: run_case(test_name);
     endcase
 

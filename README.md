@@ -56,7 +56,7 @@ listed with their reasons in `doc/verification.rst`.
 | static IR drop | 0.75% partition, 2.25% top | 0.71%, 1.31% | sign-off r19, t9 |
 | DRC | no class beyond a stock block's | both clean | sign-off r19, t9 |
 | scan | four chains a partition, 7 + 1 at the top | all 40 chains shift (1,595 to 1,596 in a partition, 1,339 to 1,340 and 63 at the top) | `make signoff-scan-shift` |
-| mutants | 85% of 30, 70% of 20 control | partition 26 and 17; top 26 and 15 | sign-off r19, t9 |
+| mutants | 85% of 30, 70% of 20 control | partition 27 and 17; top 26 and 15 | design runs on 088e825 (r19: 26 and 17; t9: 26 and 15) |
 | coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r19, t9 |
 | cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 45,362 synthesized | sign-off r19, t9 |
 

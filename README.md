@@ -24,7 +24,8 @@ list is empty. The project's own checks (`make signoff-scripts`) pass 8 of 8 on 
 layouts. Both layouts are built from commit 993e926, which gave the partition's clock tree SLVT
 buffers; the top's flow files are unchanged since commit c504e6e. Runs r19 and t9 were made on
 commit 7a7bb43, whose only change after 993e926 is the order of the two GDS streams in the
-Makefile.
+Makefile. Both passed again on the current bench, rebuilt from a fresh clone of commit ee5a842
+(run c2).
 
 **RTL freeze** is declared at commit fc25d13, the last change to `rtl/`, which built the reset
 synchronizers' test-mode bypass from kit cells so that `test_mode` low blocks the raw reset (the
@@ -56,15 +57,15 @@ listed with their reasons in `doc/verification.rst`.
 | static IR drop | 0.75% partition, 2.25% top | 0.71%, 1.31% | sign-off r19, t9 |
 | DRC | no class beyond a stock block's | both clean | sign-off r19, t9 |
 | scan | four chains a partition, 7 + 1 at the top | all 40 chains shift (1,595 to 1,596 in a partition, 1,339 to 1,340 and 63 at the top) | `make signoff-scan-shift` |
-| mutants | 85% of 30, 70% of 20 control | partition 27 and 17; top 26 and 15 | design runs on 088e825 (r19: 26 and 17; t9: 26 and 15) |
-| coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r19, t9 |
+| mutants | 85% of 30, 70% of 20 control | partition 27 and 17; top 26 and 15 | sign-off c2 (r19: 26 and 17) |
+| coverage | 90% lines and branches | partition 98.2% / 97.3%, top 99.2% / 98.4% | sign-off r19, t9, c2 |
 | cells | 27,000 a partition, 19,000 at the top (plan) | 28,576 and 45,362 synthesized | sign-off r19, t9 |
 
 The project's checks were run on commit 993e926, on the layouts of runs r19 and t9. `make
-signoff` in a fresh clone of commit fefe9d3 rebuilt the earlier layouts (runs r16 and t7) bit for
-bit from the sources, gave SIGNOFF PASS at both levels and passed the project's checks 8 of 8
-(run c1); it has not been repeated on the current layouts. `make ci` passed (10 of 10) in a
-fresh clone with an empty HOME on commit 5617f97. The memories have only a typical timing
+signoff` in a fresh clone of commit ee5a842 rebuilt the same layouts bit for bit from the
+sources, gave SIGNOFF PASS at both levels with the current bench (partition mutants 27 of 30 and
+17 of 20) and passed the project's checks 8 of 8 (run c2). `make ci` passed (10 of 10) in a fresh
+clone with an empty HOME on commit ee5a842. The memories have only a typical timing
 view, so every slack that rests on them is an estimate (they carry a 10% derate).
 
 ## Layout of the repository

@@ -34,7 +34,7 @@ failing test, given in its commit. The outline that the targets lead to (partiti
 by 100.71 um in a die of 104.976 by 105.03 um; top die 454.032 by 253.26 um) is derived in
 `doc/specification.rst` under Outline.
 
-The insertion delay now meets the plan's 300 ps at the slow corner (303 ps at the top's
+The insertion delay is now about the plan's 300 ps at the slow corner (303 ps at the top's
 flip-flops without derates, 313 ps mean over both levels with the 5% late derate). With the
 partition's tree in RVT it was 409 ps (run t7). The partition's static drop rose with the SLVT
 tree from 0.42% to 0.71%, against its limit of 0.75%. Mutants that survive at both levels are

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline of the partition at 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 11030.0

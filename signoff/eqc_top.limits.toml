@@ -62,3 +62,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 2.0
+
+# outline of the top: eight partition outlines, channels of at most 12 um and the spine, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 115000.0

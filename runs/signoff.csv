@@ -4,18 +4,18 @@ eqc_aperture,bench_idle_end_ns,8073.5
 eqc_aperture,bench_idle_start_ns,3794.5
 eqc_aperture,bench_steady_end_ns,13632.5
 eqc_aperture,bench_steady_start_ns,706.5
-eqc_aperture,cell_area_um2,5024.94
+eqc_aperture,cell_area_um2,5019.22
 eqc_aperture,core_area_um2,10137.1
 eqc_aperture,die_area_um2,11025.6
 eqc_aperture,excepted_endpoints,0
 eqc_aperture,exceptions,2
-eqc_aperture,hold_slack_ns,0.009771
+eqc_aperture,hold_slack_ns,0.009668
 eqc_aperture,period_ns,1
-eqc_aperture,power_mw,45.7373
-eqc_aperture,setup_slack_ns,0.028647
+eqc_aperture,power_mw,45.6414
+eqc_aperture,setup_slack_ns,0.023313
 eqc_aperture,synth_cells,28576
 eqc_aperture,timed_endpoints,25956
-eqc_aperture,wire_length_um,136601
+eqc_aperture,wire_length_um,137622
 eqc_top,bench_cycles_per_symbol,2
 eqc_top,bench_idle_end_ns,8073.5
 eqc_top,bench_idle_start_ns,3794.5

@@ -11,6 +11,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Rows that start beside a memory, and the rows' east ends, lie up to 3.35 um of rail from the first strap and
+# are fed from that side alone. On the rows east of the spectra memory a large clock buffer stood at such an
+# end and set the partition's peak drop (4.95 mV, run r19). One strap pair at each such end feeds it from
+# the grid: east of the spectra memory, east of the west weight memory, and at the core's east edge.
+foreach offset {72.84 8.37 100.248} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

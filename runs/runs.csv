@@ -56,3 +56,4 @@ r19,2026-12-25,eqc_aperture,sign-off (pass; SLVT clock tree; ir 0.71%),28.6,0,9.
 t9,2026-12-25,eqc_top,sign-off (pass; whole run with --record; flat insertion 313 ps),59.2,0,8.7,0,0,7945
 c2,2026-12-25,both,make signoff from a fresh clone of ee5a842 (both pass; layouts bit for bit as r19 and t9),59.2,0,8.7,0,0,7945
 r20,2026-12-25,eqc_aperture,sign-off (pass; strap pairs at row dead ends; ir 0.51%),23.3,0,9.7,0,0,5553
+t10,2026-12-25,eqc_top,sign-off (fail: reg_rst_n without a port buffer; on partition r20),23.0,0,9.7,0,0,7891

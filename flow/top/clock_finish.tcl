@@ -42,5 +42,23 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 repair_timing_helper
+
+# Every input needs a buffer or an inverter at its port. The timing-driven placement rebuffers some port nets, and the
+# repair after the tree then removes those buffers as it would any other, which left reg_rst_n driving the
+# reset synchronizer unbuffered (run t10). Such ports get a buffer here that later repairs leave alone.
+foreach port [get_ports -filter "direction == input"] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set bare [lsearch -all -inline -not -regexp [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] {^(BUF|HB|INV)}]
+  if {[llength $bare]} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "clock finish: buffer [get_full_name $buffer] on input [get_full_name $port]"
+  }
+}
+
 detailed_placement
 check_placement -verbose

@@ -131,6 +131,23 @@ aperture-finish: $(APERTURE)/finish.done
 aperture-gds: $(APERTURE)/gds.done
 aperture-views: $(APERTURE)/views.done
 
+# constraints of each mode as the timer holds them on the final layout, with the port budgets on the routed tree
+HANDOFF_MODES := func shift
+
+$(APERTURE)/modes.stamp: $(APERTURE)/finish.done FORCE
+	$(call stamp,$@,$(APERTURE_RESULTS)/6_final.odb $(APERTURE_RESULTS)/6_final.spef constraints/eqc_aperture.sdc \
+	  flow/scripts/mode_constraints.tcl)
+
+$(APERTURE)/modes.done: $(APERTURE)/modes.stamp
+	for mode in $(HANDOFF_MODES); do \
+	  SIGNOFF_MODE=$$mode $(call flow,aperture) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
+	    RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/constraints/eqc_aperture.sdc || exit 1; \
+	done
+	touch $@
+
+.PHONY: aperture-mode-sdc
+aperture-mode-sdc: $(APERTURE)/modes.done
+
 # top
 TOP := build/top
 TOP_RESULTS := $(TOP)/results/asap7/eqc_top/base
@@ -242,15 +259,15 @@ top-picture: $(TOP)/place.done
 	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef SUPPLIES=0 $(VIEWER) -no_init -no_splash -exit \
 	  flow/scripts/picture.tcl
 
-# the routed top, and a copy about 800 pixels wide for the documents
+# the routed top with the partition's macros drawn in, and a copy about 800 pixels wide for the documents
 top-routed-picture: $(TOP)/finish.done
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def IMAGE=$(TOP)/routed.png \
-	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef SUPPLIES=0 $(VIEWER) -no_init -no_splash -exit \
-	  flow/scripts/picture.tcl
+	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef BLOCK_DEFS=eqc_aperture=$(TOP_PARTITION_VIEWS)/6_final.def \
+	  SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def IMAGE=doc/images/top_routed.png RESOLUTION=0.57 \
-	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef SUPPLIES=0 $(VIEWER) -no_init -no_splash -exit \
-	  flow/scripts/picture.tcl
+	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef BLOCK_DEFS=eqc_aperture=$(TOP_PARTITION_VIEWS)/6_final.def \
+	  SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # the top's constraints and taps on its placed layout, with the partition's views
 top-early-placed: $(TOP)/place.done
@@ -284,11 +301,46 @@ check-floorplan-fails: $(APERTURE)/place.done
 	! DEF=$(APERTURE)/unmirrored.def CONFIG=$(APERTURE_CONFIG) $(FLOORPLAN_CHECK) > $(APERTURE)/unmirrored.log
 	grep -E '^macro +FAIL .*even' $(APERTURE)/unmirrored.log
 
+# Pin order and port budgets of both levels for chip integration, from the final DEFs. PIN_ORDER_RUN names
+# the run in the page's header.
+PIN_ORDER_RUN ?= unrecorded
+PIN_ORDER_PARTITION_DEF ?= $(APERTURE_RESULTS)/6_final.def
+PIN_ORDER_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+PIN_ORDER = python3 flow/scripts/pin_order.py --budgets doc/port_budgets.toml \
+  --partition-config signoff/eqc_aperture.toml --top-config signoff/eqc_top.toml
+
+.PHONY: pin-order pin-order-fails
+pin-order:
+	$(PIN_ORDER) --run '$(PIN_ORDER_RUN)' --partition-def $(PIN_ORDER_PARTITION_DEF) --top-def $(PIN_ORDER_TOP_DEF) \
+	  --output doc/pin_order.rst
+
+# the page must not be written from a partition DEF whose clock pin has lost its placement, or that holds a
+# line the reader does not know
+pin-order-fails:
+	mkdir -p build/pin_order
+	rm -f build/pin_order/unplaced.rst build/pin_order/unknown.rst
+	sed -E '/^ +- clk \+ NET clk /,/;/ s/^ *\+ (PLACED|FIXED) .*;/ ;/' $(PIN_ORDER_PARTITION_DEF) > build/pin_order/unplaced.def
+	! $(PIN_ORDER) --run unplaced --partition-def build/pin_order/unplaced.def --top-def $(PIN_ORDER_TOP_DEF) \
+	  --output build/pin_order/unplaced.rst 2> build/pin_order/unplaced.log
+	grep -E '^pin order: .*unplaced.def:[0-9]+: pin clk has no placement' build/pin_order/unplaced.log
+	sed -E '/^ +- clk \+ NET clk /a\      + SHAPE RING' $(PIN_ORDER_PARTITION_DEF) > build/pin_order/unknown.def
+	! $(PIN_ORDER) --run unknown --partition-def build/pin_order/unknown.def --top-def $(PIN_ORDER_TOP_DEF) \
+	  --output build/pin_order/unknown.rst 2> build/pin_order/unknown.log
+	grep -E "^pin order: .*unknown.def:[0-9]+: cannot parse '\+ SHAPE' in pin clk" build/pin_order/unknown.log
+	test ! -e build/pin_order/unplaced.rst && test ! -e build/pin_order/unknown.rst
+
 # picture of the placed partition
 .PHONY: aperture-picture
 aperture-picture: $(APERTURE)/place.done
 	QT_QPA_PLATFORM=offscreen DEF=$(APERTURE_RESULTS)/3_place.def IMAGE=$(APERTURE)/placement.png \
 	  $(VIEWER) -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# the routed partition with its clock tree marked, about 550 pixels wide for the documents
+.PHONY: aperture-routed-picture
+aperture-routed-picture: $(APERTURE)/finish.done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(APERTURE_RESULTS)/6_final.def IMAGE=doc/images/aperture_routed.png \
+	  RESOLUTION=0.19 CLOCK_TREE=1 SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # tools that no package provides must be installed already
 .PHONY: check-tools
@@ -372,15 +424,33 @@ flat-session-%:
 	  LIBERTY='$(LIBERTY_$(word 2,$(subst _, ,$*)))' OUT=$(CHECKS)/flat/$* \
 	  $(TIMER) signoff/scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat/$*/session.log
 
-# stations, layers and flat slack of every leg, from the flat timing sessions
+# stations, routed length by layer and flat slack of every leg, from the routed DEFs and the flat timing
+# sessions; LEG_TABLE_RUN names the run that made the layouts
+LEG_TABLE_RUN ?= unrecorded
+LEG_TABLE = python3 signoff/scripts/leg_table.py --top eqc_top --partition eqc_aperture \
+  --top-netlist $(CHECK_TOP).v --partition-netlist $(CHECK_PARTITION).v \
+  --partition-def $(CHECK_PARTITION).def --lef $(CHECK_LEFS) \
+  --setup $(CHECKS)/flat/func_slow/registers.tsv \
+  --hold $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv \
+  --run '$(LEG_TABLE_RUN)'
+
 .PHONY: signoff-leg-table
 signoff-leg-table:
-	python3 signoff/scripts/leg_table.py --top eqc_top --partition eqc_aperture \
-	  --top-netlist $(CHECK_TOP).v --partition-netlist $(CHECK_PARTITION).v \
-	  --top-def $(CHECK_TOP).def --partition-def $(CHECK_PARTITION).def --lef $(CHECK_LEFS) \
-	  --setup $(CHECKS)/flat/func_slow/registers.tsv \
-	  --hold $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv \
-	  --output doc/leg_table.rst
+	$(LEG_TABLE) --top-def $(CHECK_TOP).def --output doc/leg_table.rst
+
+# the table must refuse a top whose first spectrum bit of u_ap0 has lost its routing
+.PHONY: signoff-leg-table-fails
+signoff-leg-table-fails:
+	mkdir -p $(CHECKS)
+	awk '/\( u_ap0 spec_data\[0\] \)/ { hit = 1 } \
+	  hit && /^ *\+ ROUTED/ { skip = 1 } \
+	  skip { if (/;[ ]*$$/) { print "      ;"; skip = 0; hit = 0 }; next } \
+	  hit && /;[ ]*$$/ { hit = 0 } \
+	  { print }' $(CHECK_TOP).def > $(CHECKS)/unrouted_leg.def
+	! cmp -s $(CHECK_TOP).def $(CHECKS)/unrouted_leg.def
+	! $(LEG_TABLE) --top-def $(CHECKS)/unrouted_leg.def --output $(CHECKS)/unrouted_leg.rst > $(CHECKS)/unrouted_leg.log
+	grep -E "^leg table: cannot run: .* holds no routing for 1 of the legs' nets: .*\(u_ap0\.spec_data\[0\]\)" \
+	  $(CHECKS)/unrouted_leg.log
 
 # skew and insertion delay across both levels, from the flat timing sessions
 .PHONY: signoff-clock-skew
@@ -473,3 +543,76 @@ signoff: aperture-gds aperture-views top-gds
 	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --out build/signoff/eqc_aperture
 	signoff run signoff/eqc_top.toml -j 8 --out build/signoff/eqc_top
 	$(MAKE) --no-print-directory signoff-scripts
+
+# The top's views are written like the partition's, in mode func, each with the partition's view of its corner.
+# They are redone whenever the database or the partition's views change.
+$(TOP)/handoff_views.stamp: $(TOP)/finish.done FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP)/views.stamp constraints/eqc_top.sdc \
+	  flow/scripts/block_views.tcl)
+
+$(TOP)/handoff_views.done: $(TOP)/handoff_views.stamp
+	sed '/set_driving_cell/d' constraints/eqc_top.sdc > $(TOP_RESULTS)/eqc_top_views.sdc
+	for corner in slow fast; do \
+	  SIGNOFF_MODE=func $(call flow,top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEW_SDC=$(CURDIR)/$(TOP_RESULTS)/eqc_top_views.sdc || exit 1; \
+	done
+	touch $@
+
+$(TOP)/modes.stamp: $(TOP)/finish.done FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP)/views.stamp constraints/eqc_top.sdc \
+	  flow/scripts/mode_constraints.tcl)
+
+$(TOP)/modes.done: $(TOP)/modes.stamp
+	for mode in $(HANDOFF_MODES); do \
+	  SIGNOFF_MODE=$$mode $(call flow,top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
+	    RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/constraints/eqc_top.sdc || exit 1; \
+	done
+	touch $@
+
+.PHONY: top-handoff-views top-mode-sdc
+top-handoff-views: $(TOP)/handoff_views.done
+top-mode-sdc: $(TOP)/modes.done
+
+# Every view of both levels, from the databases that sign-off reads. HANDOFF_RUN names the run that made
+# the layouts.
+HANDOFF := build/handoff
+HANDOFF_RUN ?= unrecorded
+HANDOFF_FILES := eqc_top.gds eqc_aperture.gds eqc_top.lef eqc_aperture.lef eqc_top_slow.lib eqc_top_fast.lib \
+  eqc_aperture_slow.lib eqc_aperture_typical.lib eqc_aperture_fast.lib eqc_top.v eqc_aperture.v eqc_top.spef \
+  eqc_aperture.spef eqc_top_func.sdc eqc_top_shift.sdc eqc_aperture_func.sdc eqc_aperture_shift.sdc
+HANDOFF_RULE := ========================== ============ ================================================================
+
+.PHONY: handoff handoff-manifest
+handoff: aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc top-mode-sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eqc_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/eqc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/eqc_top.spef
+	cp $(addprefix $(TOP_RESULTS)/,eqc_top.lef eqc_top_slow.lib eqc_top_fast.lib eqc_top_func.sdc eqc_top_shift.sdc) \
+	  $(HANDOFF)
+	cp $(APERTURE_RESULTS)/6_final.gds $(HANDOFF)/eqc_aperture.gds
+	cp $(APERTURE_RESULTS)/6_final.v $(HANDOFF)/eqc_aperture.v
+	cp $(APERTURE_RESULTS)/6_final.spef $(HANDOFF)/eqc_aperture.spef
+	cp $(TOP_PARTITION_FILES) $(addprefix $(APERTURE_RESULTS)/,eqc_aperture_func.sdc eqc_aperture_shift.sdc) $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-manifest:
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF)/$$file || { echo "hand-off: $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
+	done
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && { \
+	  echo "Corvallis-EQC hand-off views"; \
+	  echo; \
+	  echo "Sources: commit $$commit$${changes:+, with uncommitted changes}"; \
+	  echo "Layout: run $(HANDOFF_RUN)"; \
+	  echo; \
+	  echo "$(HANDOFF_RULE)"; \
+	  printf '%-26s %12s %s\n' file bytes sha256; \
+	  echo "$(HANDOFF_RULE)"; \
+	  for file in $(HANDOFF_FILES); do \
+	    printf '%-26s %12s %s\n' $$file $$(stat -c %s $(HANDOFF)/$$file) $$(sha256sum < $(HANDOFF)/$$file | cut -d ' ' -f 1); \
+	  done; \
+	  echo "$(HANDOFF_RULE)"; \
+	} > $(HANDOFF)/MANIFEST.new && mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
+	@echo "hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"

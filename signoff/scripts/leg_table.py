@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import heapq
 import os
 import re
 import sys
@@ -32,6 +33,7 @@ def plain(name):
 def lef_directions(paths):
     directions = {}
     widths = {}
+    sizes = {}
     blocks = set()
     for path in paths:
         macro = None
@@ -45,6 +47,8 @@ def lef_directions(paths):
                 directions[macro] = {}
             elif words[:2] == ["CLASS", "BLOCK"] and macro:
                 blocks.add(macro)
+            elif words[0] == "SIZE" and macro and not pin and len(words) >= 4:
+                sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and macro:
                 pin = words[1]
             elif words[0] == "DIRECTION" and macro and pin:
@@ -54,11 +58,14 @@ def lef_directions(paths):
                     directions[macro][bus.group(1)] = words[1].lower()
                     high, low = widths.get((macro, bus.group(1)), (0, 0))
                     widths[(macro, bus.group(1))] = (max(high, int(bus.group(2))), 0)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
+                pin = None
     for (macro, pin), width in widths.items():
         directions[macro].setdefault("widths", {})[pin] = width
-    return directions, blocks
+    return directions, blocks, sizes
 
 
 # gate-level netlist
@@ -172,6 +179,11 @@ class Graph:
 
     def __init__(self, netlist, top, directions, blocks):
         self.blocks = blocks | set(netlist.modules)
+        self.repeaters = {"assign"}
+        for master, pins in directions.items():
+            kinds = collections.Counter(kind for pin, kind in pins.items() if pin != "widths")
+            if kinds["input"] == 1 and kinds["output"] == 1 and master not in blocks:
+                self.repeaters.add(master)
         self.module = netlist.modules.get(top)
         if self.module is None:
             raise Unreadable(f"{netlist.path} has no module {top}")
@@ -260,11 +272,74 @@ class Graph:
                             pending.append(earlier)
         return registers, nets
 
+    def is_repeater(self, instance):
+        return self.masters.get(instance) in self.repeaters and not self.is_register(instance)
+
+    def driver_pin(self, net, instance):
+        return next(driver for driver in self.drivers[net] if driver[0] == instance)
+
     def data_net(self, register):
         for pin, net in self.inputs.get(register, []):
             if pin == "D":
                 return net
         return None
+
+
+def wire_forward(graph, net, source):
+    """The wire from a driver through buffers and inverters to the data inputs of the next registers or
+    to the first logic gate. Returns each end with its pieces, a piece being a net with the pins that
+    the wire enters and leaves it by."""
+    ends = []
+    pending = [(net, source, [])]
+    while pending:
+        current, driver, pieces = pending.pop()
+        for instance, pin in graph.loads.get(current, []):
+            way = pieces + [(current, driver, (instance, pin))]
+            if graph.is_register(instance):
+                if pin == "D":
+                    ends.append((instance, way))
+            elif graph.is_repeater(instance):
+                for following in graph.outputs.get(instance, []):
+                    if len(way) < 4 * SEARCH_DEPTH:
+                        pending.append((following, graph.driver_pin(following, instance), way))
+            else:
+                ends.append((instance, way))
+    return ends
+
+
+def wire_backward(graph, net, sink):
+    """The wire into a load, back through buffers and inverters to the register or gate that drives it."""
+    pieces = []
+    while True:
+        drivers = graph.drivers.get(net, [])
+        if len(drivers) != 1:
+            raise Unreadable(f"net {net} has {len(drivers)} drivers")
+        instance, pin = drivers[0]
+        pieces.insert(0, (net, (instance, pin), sink))
+        if not graph.is_repeater(instance) or len(pieces) > 4 * SEARCH_DEPTH:
+            return instance, pieces
+        pin, net = graph.inputs[instance][0]
+        sink = (instance, pin)
+
+
+def hops_forward(graph, net, source, landed, depth=1):
+    """Hops of a leg from a net to the landing registers, numbered from the first."""
+    hops = []
+    for end, pieces in wire_forward(graph, net, source):
+        hops.append((depth, pieces))
+        if graph.is_register(end) and not landed(end) and depth < SEARCH_DEPTH:
+            for output in graph.outputs.get(end, []):
+                hops += hops_forward(graph, output, graph.driver_pin(output, end), landed, depth + 1)
+    return hops
+
+
+def hops_backward(graph, net, sink, landed, depth=1):
+    """Hops of a path from a net back to the launching register, numbered from the last."""
+    start, pieces = wire_backward(graph, net, sink)
+    hops = [(depth, pieces)]
+    if graph.is_register(start) and not landed(start) and depth < SEARCH_DEPTH:
+        hops += hops_backward(graph, graph.data_net(start), (start, "D"), landed, depth + 1)
+    return hops
 
 
 def walk(graph, start, step, arrived):
@@ -310,34 +385,216 @@ def walk(graph, start, step, arrived):
     return dict(reached), on_way, nets
 
 
-def def_layers(path):
-    """Routing layers of every net in the NETS section of a DEF."""
-    if not os.path.exists(path):
-        raise Unreadable(f"{path} is missing")
-    layers = collections.defaultdict(set)
-    inside = False
-    net = None
-    routed = 0
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "NETS":
-            inside = True
-            continue
-        if words[:2] == ["END", "NETS"]:
-            break
+DEF_TOKEN = re.compile(r"[()]|[^\s()]+")
+ROUTE_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW")
+
+
+class Layout:
+    """Placement and routed wires of one level from its DEF, keeping the routing of the given nets."""
+
+    def __init__(self, path, wanted):
+        if not os.path.exists(path):
+            raise Unreadable(f"{path} is missing")
+        self.path = path
+        self.scale = None
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        section = None
+        sections = set()
+        statement = []
+        for line in open(path):
+            words = DEF_TOKEN.findall(line)
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                    self.scale = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    self.die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    section = words[0]
+                    sections.add(section)
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            statement += words
+            if statement[-1] != ";":
+                continue
+            if section == "COMPONENTS":
+                self.read_component(statement)
+            elif section == "PINS":
+                self.read_pin(statement)
+            elif plain(statement[1]) in wanted:
+                self.read_net(statement)
+            statement = []
+        if self.scale is None:
+            raise Unreadable(f"{path} gives no units")
+        if "NETS" not in sections:
+            raise Unreadable(f"{path} has no nets")
+
+    def read_component(self, words):
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                self.components[plain(words[1])] = (words[2], int(words[index + 2]), int(words[index + 3]),
+                                                    words[index + 5])
+                return
+
+    def read_pin(self, words):
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                self.pins[plain(words[1])] = (int(words[index + 2]), int(words[index + 3]))
+                return
+
+    def read_net(self, words):
+        connections = []
+        wires = []
+        vias = []
+        points = set()
+        routed = False
+        index = 2
+        while words[index] == "(":
+            connections.append((plain(words[index + 1]), plain(words[index + 2])))
+            index += 4
+        layer = None
+        last = None
+        while index < len(words):
+            word = words[index]
+            if word in ROUTE_STARTS and index + 1 < len(words) and words[index + 1] not in ("+", ";"):
+                routed = True
+                layer = words[index + 1]
+                last = None
+                index += 2
+                continue
+            if word in ("+", ";"):
+                layer = None
+            elif layer and word == "(":
+                x = last[0] if words[index + 1] == "*" else int(words[index + 1])
+                y = last[1] if words[index + 2] == "*" else int(words[index + 2])
+                if last is not None:
+                    wires.append((layer, last, (x, y)))
+                last = (x, y)
+                points.add((layer, x, y))
+                index = words.index(")", index) + 1
+                continue
+            elif layer and word in ("RECT", "VIRTUAL"):
+                # patches carry no length, and a virtual point ends the wire
+                last = None
+                index = words.index(")", index + 2) + 1
+                continue
+            elif layer and word in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+                continue
+            elif layer and last is not None and word != "TAPER":
+                cut = re.match(r"^VIA(\d)(\d)", word, re.I)
+                if cut:
+                    bottom, top = (re.sub(r"\d+", cut.group(number), layer) for number in (1, 2))
+                else:
+                    bottom, top = layer, re.sub(r"\d+", str(layer_number(layer) + 1), layer)
+                vias.append((bottom, top, last))
+            index += 1
+        self.nets[plain(words[1])] = {"connections": connections, "wires": wires, "vias": vias,
+                                      "points": points, "routed": routed}
+
+    def layers(self, name):
+        """Wire length on each layer of a whole net, in um."""
+        lengths = collections.Counter()
+        for layer, start, end in self.nets[name]["wires"]:
+            lengths[layer] += (abs(end[0] - start[0]) + abs(end[1] - start[1])) / self.scale
+        return lengths
+
+    def terminal(self, name, instance, sizes, nodes):
+        """Routing points at one pin of a net: the lowest ones inside the cell, or the nearest to an IO pin."""
+        if instance == "PIN":
+            x, y = self.pins[name]
+            distance = {node: abs(node[1] - x) + abs(node[2] - y) for node in nodes}
+            nearest = min(distance.values())
+            return {node for node, value in distance.items() if value == nearest}
+        master, x, y, orientation = self.components[instance]
+        if master not in sizes:
+            raise Unreadable(f"no LEF gives the size of {master} ({instance})")
+        width, height = (round(value * self.scale) for value in sizes[master])
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        inside = [node for node in nodes if x <= node[1] <= x + width and y <= node[2] <= y + height]
         if not inside:
-            continue
-        if words[0] == "-":
-            net = plain(words[1])
-        for index, word in enumerate(words[:-1]):
-            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
-                layers[net].add(words[index + 1])
-                routed += 1
-    if not inside:
-        raise Unreadable(f"cannot read the nets of {path}")
-    return layers, routed
+            return set()
+        lowest = min(layer_number(node[0]) for node in inside)
+        return {node for node in inside if layer_number(node[0]) == lowest}
+
+    def branch(self, name, source, sinks, sizes):
+        """Wire length on each layer from the driver of a net to some of its loads, in um. A net with one
+        load is taken whole. Otherwise the routing is followed as a graph from the driver's pin to each
+        load's pin, and the union of those paths is counted, so that a scan branch or another partition's
+        branch of a broadcast is left out. Returns the lengths and the length of the path to each load."""
+        net = self.nets[name]
+        if len(net["connections"]) <= 2:
+            lengths = self.layers(name)
+            return lengths, {sink: sum(lengths.values()) for sink in sinks}
+        edges = collections.defaultdict(list)
+        by_layer = collections.defaultdict(set)
+        for layer, x, y in net["points"]:
+            by_layer[layer].add((x, y))
+        for bottom, top, (x, y) in net["vias"]:
+            by_layer[bottom].add((x, y))
+            by_layer[top].add((x, y))
+            edges[(bottom, x, y)].append(((top, x, y), 0, bottom))
+            edges[(top, x, y)].append(((bottom, x, y), 0, bottom))
+        for layer, start, end in net["wires"]:
+            low = (min(start[0], end[0]), min(start[1], end[1]))
+            high = (max(start[0], end[0]), max(start[1], end[1]))
+            on_wire = sorted(point for point in by_layer[layer]
+                             if low[0] <= point[0] <= high[0] and low[1] <= point[1] <= high[1])
+            for first, second in zip(on_wire, on_wire[1:]):
+                length = abs(second[0] - first[0]) + abs(second[1] - first[1])
+                edges[(layer,) + first].append(((layer,) + second, length, layer))
+                edges[(layer,) + second].append(((layer,) + first, length, layer))
+        nodes = set(edges) | {(layer,) + point for layer, points in by_layer.items() for point in points}
+
+        def pin_nodes(terminal):
+            found = self.terminal(terminal[1], terminal[0], sizes, nodes)
+            if not found:
+                raise Unreadable(f"{self.path}: the routing of {name} does not reach {terminal[0]} {terminal[1]}")
+            return found
+
+        start = pin_nodes(source)
+        distance = {node: 0 for node in start}
+        parent = {}
+        pending = [(0, node) for node in start]
+        heapq.heapify(pending)
+        while pending:
+            length, node = heapq.heappop(pending)
+            if length > distance[node]:
+                continue
+            for other, step, layer in edges[node]:
+                if length + step < distance.get(other, float("inf")):
+                    distance[other] = length + step
+                    parent[other] = (node, step, layer)
+                    heapq.heappush(pending, (length + step, other))
+        used = {}
+        reach = {}
+        for sink in sinks:
+            ends = [node for node in pin_nodes(sink) if node in distance]
+            if not ends:
+                raise Unreadable(f"{self.path}: the routing of {name} is open between {source[0]} and {sink[0]}")
+            node = min(ends, key=distance.get)
+            reach[sink] = distance[node] / self.scale
+            while node in parent:
+                earlier, step, layer = parent[node]
+                used[(earlier, node)] = (step, layer)
+                node = earlier
+        lengths = collections.Counter()
+        for step, layer in used.values():
+            lengths[layer] += step / self.scale
+        return lengths, reach
+
+
+def layer_number(layer):
+    digits = re.sub(r"\D", "", layer)
+    return int(digits) if digits else 0
 
 
 def read_registers(path, newer_than):
@@ -366,8 +623,9 @@ def slack(registers, names, field):
     return min(values) if values else None
 
 
-def layer_list(layers):
-    return ", ".join(sorted(layers, key=lambda layer: int(re.sub(r"\D", "", layer) or 0))) or "none"
+def layer_cell(lengths):
+    shown = sorted((layer for layer, value in lengths.items() if round(value) > 0), key=layer_number, reverse=True)
+    return ", ".join(f"{layer} {lengths[layer]:.0f}" for layer in shown) or "none"
 
 
 def main():
@@ -381,11 +639,15 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--setup", required=True, help="registers.tsv of the slow corner")
     parser.add_argument("--hold", nargs="+", required=True, help="registers.tsv of each corner")
+    parser.add_argument("--run", required=True, help="run that made the layouts, named in the table")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     try:
-        directions, blocks = lef_directions(arguments.lef)
+        for path in (arguments.top_def, arguments.partition_def):
+            if not os.path.exists(path):
+                raise Unreadable(f"{path} is missing")
+        directions, blocks, sizes = lef_directions(arguments.lef)
         top_netlist = Netlist(arguments.top_netlist)
         partition_netlist = Netlist(arguments.partition_netlist)
         top_netlist.modules.setdefault(arguments.partition, partition_netlist.modules.get(arguments.partition))
@@ -393,11 +655,6 @@ def main():
             raise Unreadable(f"{arguments.partition_netlist} has no module {arguments.partition}")
         top = Graph(top_netlist, arguments.top, directions, blocks)
         partition = Graph(partition_netlist, arguments.partition, directions, blocks)
-        top_layers, top_routed = def_layers(arguments.top_def)
-        partition_layers, partition_routed = def_layers(arguments.partition_def)
-        if not top_routed or not partition_routed:
-            raise Unreadable("no routed wires in " + " and ".join(
-                path for path, count in ((arguments.top_def, top_routed), (arguments.partition_def, partition_routed)) if not count))
         sources = [arguments.top_netlist, arguments.partition_netlist]
         setup = read_registers(arguments.setup, sources)
         holds = [read_registers(path, sources) for path in arguments.hold]
@@ -426,6 +683,7 @@ def main():
     error_bits = port_bits("err_", "input")
     problems = []
     rows = []
+    inside_wires = {}
 
     for index, copy in copies:
         _, pins = top.module["instances"][copy]
@@ -443,20 +701,19 @@ def main():
             latencies = collections.Counter()
             stations = set()
             timed = set()
-            nets_top = set()
-            nets_inside = set()
+            wires = []
             for bit in bits:
                 net = top_net(bit)
                 if net is None:
                     problems.append(f"{copy}.{bit} is not connected")
                     continue
                 if bus == "spec":
-                    inside, way_inside = partition.backward(bit)
-                    reached, on_way, way = walk(top, net, top.forward, lambda name: name.startswith(COMBINER_PREFIX))
+                    inside, _ = partition.backward(bit)
+                    reached, on_way, _ = walk(top, net, top.forward, lambda name: name.startswith(COMBINER_PREFIX))
                     flops = {f"{copy}/{name}" for name in inside}
                 else:
-                    inside, way_inside = partition.forward(bit)
-                    reached, on_way, way = walk(top, net, top.backward, lambda name: name.startswith(ERROR_ROOT_PREFIX))
+                    inside, _ = partition.forward(bit)
+                    reached, on_way, _ = walk(top, net, top.backward, lambda name: name.startswith(ERROR_ROOT_PREFIX))
                     flops = {f"{copy}/{name}" for name in inside}
                 if not inside:
                     problems.append(f"{copy}.{bit} meets no register inside the partition")
@@ -474,22 +731,94 @@ def main():
                 else:
                     stations |= flops | on_way
                     timed |= flops | {name for name in on_way if not name.startswith(ERROR_ROOT_PREFIX)}
-                nets_top |= way
-                nets_inside |= way_inside
-            layers_top = set()
-            for net in nets_top:
-                layers_top |= top_layers.get(net, set())
-            layers_inside = set()
-            for net in nets_inside:
-                layers_inside |= partition_layers.get(net, set())
+
+                # wires of the hops, numbered from the launching register
+                try:
+                    if bus == "spec":
+                        if bit not in inside_wires:
+                            inside_wires[bit] = [wire_backward(partition, bit, ("PIN", bit))[1]]
+                        hops = [(number, [("top", piece) for piece in pieces])
+                                for number, pieces in hops_forward(top, net, (copy, bit),
+                                                                   lambda name: name.startswith(COMBINER_PREFIX))]
+                    else:
+                        if bit not in inside_wires:
+                            inside_wires[bit] = [pieces for _, pieces in wire_forward(partition, bit, ("PIN", bit))]
+                        backward = hops_backward(top, net, (copy, bit), lambda name: name.startswith(ERROR_ROOT_PREFIX))
+                        last = max(depth for depth, _ in backward)
+                        hops = [(last + 1 - depth, [("top", piece) for piece in pieces]) for depth, pieces in backward]
+                except Unreadable as error:
+                    print(f"leg table: cannot run: {copy}.{bit}: {error}")
+                    return 1
+                boundary = 1 if bus == "spec" else max(number for number, _ in hops)
+                joined = []
+                for number, pieces in hops:
+                    if number == boundary:
+                        joined += [(number, pieces + [("partition", piece) for piece in inside])
+                                   for inside in inside_wires[bit]]
+                    else:
+                        joined.append((number, pieces))
+                wires.append((bit, joined))
             # every hop of the way ends at the data input of one of these registers
             setup_slack = slack(setup, timed, "in_setup_ps")
             hold_slack = min((value for value in (slack(hold, timed, "in_hold_ps") for hold in holds)
                               if value is not None), default=None)
             rows.append({"copy": copy, "bus": bus, "bits": len(bits), "latencies": latencies,
-                         "registers": len(stations), "top_layers": layer_list(layers_top),
-                         "partition_layers": layer_list(layers_inside),
+                         "registers": len(stations), "wires": wires,
                          "setup": setup_slack, "hold": hold_slack})
+
+    # routed length of the hops
+    wanted = {"top": set(), "partition": set()}
+    for row in rows:
+        for bit, hops in row["wires"]:
+            for _, pieces in hops:
+                for level, (net, _, _) in pieces:
+                    wanted[level].add(net)
+    try:
+        layouts = {"partition": Layout(arguments.partition_def, wanted["partition"])}
+        scale = layouts["partition"].scale
+        sizes[arguments.partition] = tuple(value / scale for value in layouts["partition"].die)
+        layouts["top"] = Layout(arguments.top_def, wanted["top"])
+        for level, layout in layouts.items():
+            unrouted = []
+            for row in rows:
+                for bit, hops in row["wires"]:
+                    for _, pieces in hops:
+                        for piece_level, (net, _, _) in pieces:
+                            if piece_level == level and not (net in layout.nets and layout.nets[net]["routed"]):
+                                owner = row["copy"] if level == "top" else arguments.partition
+                                unrouted.append(f"{net} ({owner}.{bit})")
+            if unrouted:
+                unrouted = sorted(set(unrouted))
+                raise Unreadable(f"{layout.path} holds no routing for {len(unrouted)} of the legs' nets: "
+                                 + ", ".join(unrouted[:6]) + (", ..." if len(unrouted) > 6 else ""))
+
+        measured = {}
+        for row in rows:
+            loads = collections.defaultdict(set)
+            for bit, hops in row["wires"]:
+                for _, pieces in hops:
+                    for level, (net, source, sink) in pieces:
+                        loads[(level, net, source)].add(sink)
+            lengths = {"top": collections.Counter(), "partition": collections.Counter()}
+            for (level, net, source), sinks in loads.items():
+                key = (level, net, source, frozenset(sinks))
+                if key not in measured:
+                    measured[key] = layouts[level].branch(net, source, sinks, sizes)
+                lengths[level].update(measured[key][0])
+            longest = (0.0, 0)
+            for bit, hops in row["wires"]:
+                for number, pieces in hops:
+                    length = sum(measured[(level, net, source, frozenset(loads[(level, net, source)]))][1][sink]
+                                 for level, (net, source, sink) in pieces)
+                    longest = max(longest, (length, number))
+            row["top_lengths"] = lengths["top"]
+            row["partition_lengths"] = lengths["partition"]
+            row["main_layer"] = max(lengths["top"] + lengths["partition"],
+                                    key=lambda layer: (lengths["top"] + lengths["partition"])[layer], default="none")
+            row["longest_hop"] = longest
+    except Unreadable as error:
+        print(f"leg table: cannot run: {error}")
+        return 1
 
     # judgement
     for bus in ("spec", "err"):
@@ -510,20 +839,40 @@ def main():
     def figure(value):
         return "none" if value is None else f"{value:.1f}"
 
+    def hop(row):
+        length, number = row["longest_hop"]
+        return f"{length:.1f} (hop {number})" if number else "none"
+
     lines = [
         "..",
         "   Generated by signoff/scripts/leg_table.py from the final netlists, the routed DEFs and",
-        "   the flat timing sessions; make signoff-leg-table writes it again. Do not edit.",
+        f"   the flat timing sessions of run {arguments.run}; make signoff-leg-table writes it again.",
+        "   Do not edit.",
         "",
         "Leg table",
         "=========",
         "",
         "Each spectrum leg (``spec_*``) is counted from the partition's output register to the",
         "register that drives the combiner's input, and each error broadcast (``err_*``) from the",
-        "broadcast root to the partition's input register, both ends included. The layers are those of",
-        "the routed wires at both levels along the way. The slack is the worst flat slack, with",
-        "extracted parasitics, of the hops along the way, each of which ends at a register's data",
-        "input: setup at the slow corner and hold at both corners, in mode ``func``. Times are in ps.",
+        "broadcast root to the partition's input register, both ends included. The slack is the worst",
+        "flat slack, with extracted parasitics, of the hops along the way, each of which ends at a",
+        "register's data input: setup at the slow corner and hold at both corners, in mode ``func``.",
+        "Times are in ps.",
+        "",
+        "A hop is the wire from one station's output through buffers and inverters to the next",
+        "station's data input. The hops of a leg are numbered from the partition's output register, so",
+        "hop 3 ends at the first gate of the combiner, and those of an error path from the broadcast root,",
+        "so hop 2 ends at the partition's input register. Lengths are routed lengths in um, read from",
+        "the routed DEFs of both levels. Vias add no length. Where a net has more than one load, only",
+        "the routing from its driver's pin to the load on the way is counted, so scan connections and",
+        "the other partitions' branches of the broadcast are left out. The trunk of the broadcast that",
+        "several partitions share is counted in each of their rows.",
+        "",
+        "The wire on each layer is summed over the bus's bits, for the hops of the whole way, in the top",
+        "and in the partition apart. The partition's share is the same in every row, because one",
+        "partition design is placed eight times. The main layer carries the longest part of the",
+        "wire at both levels together. The longest hop is that of the longest bit, top and partition",
+        "together.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -533,8 +882,10 @@ def main():
         "     - bits",
         "     - stations",
         "     - registers",
-        "     - layers in the top",
-        "     - layers in the partition",
+        "     - wire in the top (um)",
+        "     - wire in the partition (um)",
+        "     - main layer",
+        "     - longest hop (um)",
         "     - setup slack",
         "     - hold slack",
     ]
@@ -545,8 +896,10 @@ def main():
             f"     - {row['bits']}",
             f"     - {', '.join(str(latency) for latency in sorted(row['latencies'])) or 'none'}",
             f"     - {row['registers']}",
-            f"     - {row['top_layers']}",
-            f"     - {row['partition_layers']}",
+            f"     - {layer_cell(row['top_lengths'])}",
+            f"     - {layer_cell(row['partition_lengths'])}",
+            f"     - {row['main_layer']}",
+            f"     - {hop(row)}",
             f"     - {figure(row['setup'])}",
             f"     - {figure(row['hold'])}",
         ]
@@ -557,7 +910,8 @@ def main():
 
     for row in rows:
         print(f"{row['bus']:4} {row['copy']:6} stations {sorted(row['latencies'])} registers {row['registers']} "
-              f"layers {row['top_layers']} / {row['partition_layers']} setup {figure(row['setup'])} hold {figure(row['hold'])}")
+              f"top {layer_cell(row['top_lengths'])} / partition {layer_cell(row['partition_lengths'])} "
+              f"main {row['main_layer']} hop {hop(row)} setup {figure(row['setup'])} hold {figure(row['hold'])}")
     for problem in problems:
         print(f"leg table: {problem}")
     print(f"leg table: {verdict}, written to {arguments.output}")

@@ -153,3 +153,69 @@ Second review
      - A slot's flag is cleared when its last odd bin is updated, and the gate closes only with
        every flag clear.
      - ``+test=fade_phase`` and the RTL assertion that no slot is written while pending
+
+Implementation review
+---------------------
+
+The implementation was reviewed at hand-off, from the documents, the constraints, the flow and
+sign-off configuration, the run records and the layout picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The specification derives the die of both levels under Outline, but no limit held it, so
+       a larger die would have passed sign-off.
+     - minor
+     - The locked limits carry the outline as goals on ``die_area_um2`` (at most 11,030 um² for
+       the partition and 115,000 um² for the top), and sign-off judges them at both levels.
+     - sign-off ``goals`` in runs r20 and t11: 11,025.6 um² and 114,988 um²
+   * - I2
+     - The partition's static drop was 0.71% against its 0.75% share (run r19), and the peak sat
+       beside a large clock buffer at a rail end fed from one side over 3.35 um.
+     - minor
+     - One M5 strap pair at each row end that lay more than 2 um from a strap: east of the
+       spectra memory, east of the west weight memory and at the core's east edge.
+     - sign-off ``ir`` in run r20: 0.51% (VDD), 0.42% (VSS); the top built again on it (run t11)
+   * - I3
+     - The integration notes address the team that places ``eqc_top``, but only the partition
+       had an abstract and timing views.
+     - serious
+     - ``make handoff`` writes the top's LEF abstract (supply pins on M9) and its Liberty at the
+       slow and fast corners, each corner in a session of its own, from constraints without
+       ``set_driving_cell``.
+     - ``make handoff`` in the release run
+   * - I4
+     - Both SDC files choose their mode by an environment variable, so no file holds the
+       constraints of one mode.
+     - minor
+     - ``make handoff`` writes the SDC of each level and mode as the timer holds it on the final
+       layout, with propagated clocks. The committed constraints are unchanged.
+     - ``make handoff`` in the release run
+   * - I5
+     - Every leg listed M1 to M7 in the top and M1 to M6 in the partition, which said nothing of
+       where the buses run.
+     - minor
+     - The leg table gives the routed length of each leg on each layer at both levels, the layer
+       that carries most of it and the longest hop.
+     - ``make signoff-leg-table``; ``make signoff-leg-table-fails`` (a leg bit without routing)
+   * - I6
+     - The implementation notes gave pin groups by their centres only, so the chip team had no
+       pin order.
+     - minor
+     - :doc:`pin_order` lists every signal and supply pin of both levels along each edge, with
+       the port budgets, generated from the final DEFs.
+     - ``make pin-order``; ``make pin-order-fails`` (a pin without placement, an unknown line)
+   * - I7
+     - The only layout picture showed the partitions as empty boxes, and none showed the routed
+       partition.
+     - minor
+     - A picture of the routed partition with its clock tree, and the top's picture with each
+       partition's memories drawn in.
+     - ``make aperture-routed-picture``, ``make top-routed-picture``

@@ -127,6 +127,14 @@ The rails are M1 and M2 followpins of 0.018 um on every row. M5 straps of 0.12 u
 straps of 0.288 um run every 5.4 um for each supply, and the M6 straps are the partition's
 supply pins. Nothing of the grid lies above M6, so M7 is free for the top's straps and wires.
 
+Rows that begin beside a memory, and the rows' east ends, would otherwise lie up to 3.35 um of
+rail from the nearest strap and be fed from one side only, because the memory grid's halo
+removes the core strap next to the memory. In run r19 a large clock buffer at such an end, east
+of the spectra memory, set the partition's peak drop (4.95 mV). One more M5 strap pair stands
+at each of these ends (east of the spectra memory, east of the west weight memory and at the
+core's east edge), so that no row segment has more than 2 um of rail between its end and a
+strap (run r20).
+
 Each memory has a grid of its own. M5 straps of 0.216 um run every 1.08 um for each supply over
 it, from 0.6 um inside its edges, and join every one of its M4 supply bars to the M6 straps
 above. The core's M5 straps stop 1.08 um short of the memory. The memories draw about 7 to 8 mW
@@ -237,40 +245,41 @@ so that the port budgets count from the registers' mean clock arrival, and repai
 hold at both corners with a hold margin of 10 ps. The flow's own repair after the tree is off
 (``SKIP_CTS_REPAIR_TIMING``).
 
-.. list-table:: Clock tree (run r19, extracted, mode func)
+.. list-table:: Clock tree (run r20, extracted, mode func)
    :header-rows: 1
 
    * - item
      - slow corner
      - fast corner
    * - tree
-     - 141 SLVT buffers behind the root gate in four levels, 7 on the ungated clock, 3 memory
+     - 140 SLVT buffers behind the root gate in four levels, 10 on the ungated clock, 3 memory
        buffers
      -
    * - register clock arrival, mean (sign-off)
-     - 171.1 ps
-     - 103.3 ps
-   * - register clock arrival, range (timer, partition constraints, derates included)
-     - 183.5 to 191.7 ps
-     - 106.4 to 117.1 ps
+     - 169.8 ps
+     - 103.2 ps
+   * - register clock arrival, range (timer, sharp edge at the clock port, derates included)
+     - 155.9 to 163.3 ps
+     - 98.8 to 106.4 ps
    * - memory clock pins (as above)
-     - 199.5 to 201.5 ps
-     - 118.1 to 121.1 ps
+     - 170.5 to 173.6 ps
+     - 107.3 to 110.5 ps
    * - skew between registers (sign-off)
-     - 12.2 ps
+     - 8.8 ps
      -
 
 The tree takes its buffers in SLVT (``CTS_BUF_LIST`` in ``flow/aperture/layout.mk``). With the
 builder's default RVT buffers (run r17) the same four levels gave a mean register arrival of
 234.4 ps at the slow corner, and across both levels the insertion delay came to 409 ps against
 the plan's 300 ps, because the top's flip-flops must match the partitions' trees behind their
-pins. The SLVT tree brings the flat figure to 313 ps (see Top clock tree) for 95 fewer buffers,
-and costs static drop: the worst point moved to one of its large buffers and the partition's
-drop rose from 0.42% to 0.71% of the supply, against the 0.75% limit.
+pins. The SLVT tree brings the flat figure to about 310 ps (see Top clock tree) for about 95
+fewer buffers. It also raised the partition's static drop from 0.42% to 0.71% (run r19), since
+one of its large buffers stood at a rail end fed from one side. With the strap pairs at the row
+ends (Power grid) the drop is 0.51% (run r20).
 
 The memories are clocked about 10 ps after the registers, because each memory clock pin loads
 25 fF. Their read paths lose that time, and their inputs gain it against the 50 ps hold time of
-the memories' typical views. Hold repair added 409 buffers (724 with the RVT tree), most of them
+the memories' typical views. Hold repair added 383 buffers (724 with the RVT tree), most of them
 on scan paths between neighbouring flip-flops and at the memory inputs.
 
 Partition routing
@@ -288,6 +297,14 @@ spacing, and a via dropped onto the pin from M5 breaks it (run r12).
 ``flow/aperture/route_prepare.tcl`` therefore blocks M5 over the pin column of every memory,
 0.096 um to either side, during detailed routing, and ``flow/aperture/route_finish.tcl`` removes
 the blockages once the nets are routed. Filler and decap cells then fill every row.
+
+.. figure:: images/aperture_routed.png
+   :width: 60%
+
+   The routed partition of run r20 in its native orientation, with the spine edge at the bottom,
+   drawn by ``flow/scripts/picture.tcl`` (``make aperture-routed-picture``). The clock tree
+   buffers and the nets between them are yellow, the memories cyan and the signal routing grey.
+   The supply nets are left out.
 
 Partition views
 ---------------
@@ -312,25 +329,28 @@ beside it in ``build/aperture/results/asap7/eqc_aperture/base``.
    * - parasitics
      - ``6_final.spef``
    * - constraints
-     - ``6_final.sdc``
+     - ``6_final.sdc``; ``eqc_aperture_func.sdc`` and ``eqc_aperture_shift.sdc`` from
+       ``make aperture-mode-sdc``, each mode as the timer holds it on the final layout
 
 Each timing view is written in a session of its own with its corner alone, because with several
 corners loaded every view gets the slow clock-to-output. The views are written from the
 constraints without ``set_driving_cell``, which the model would otherwise count into every arc,
 with ``scan_en`` free, so that they hold the functional and the shift arcs, and with the
 extracted parasitics. The clock port carries the tree's own insertion delay as its clock tree
-path (167 ps late and 137 ps early at the slow corner, 107 ps and 87 ps at the fast one, at a
-sharp input edge, derates included; run r19).
+path (165 ps late and 137 ps early at the slow corner, 105 ps and 88 ps at the fast one, at a
+sharp input edge; run r20). The views carry no on-chip variation derate: a reader applies its
+own, as the top's constraints do with 5%, and the timer's arrivals through the views then match
+the arcs times 1.05 late and 0.95 early.
 
 Partition sign-off
 ------------------
 
 ``signoff run signoff/eqc_aperture.toml`` judges the partition on its own, from the synthesized
-netlist, the final DEF and the GDS. The whole run of r19 gives SIGNOFF PASS with 27 checks
-passed and none pending. Every figure that rests on the memories' timing or power rests on their
+netlist, the final DEF and the GDS. The whole run of r20 gives SIGNOFF PASS with 28 checks
+passed, the die-area goal among them, and none pending. Every figure that rests on the memories' timing or power rests on their
 typical-only views and is an estimate.
 
-.. list-table:: Partition at sign-off (run r19)
+.. list-table:: Partition at sign-off (run r20)
    :header-rows: 1
 
    * - target
@@ -338,39 +358,43 @@ typical-only views and is an estimate.
      - result
    * - setup slack, func, slow corner
      - 0 ps, with 30 ps of uncertainty and 5% derates
-     - 28.6 ps
+     - 23.3 ps
    * - hold slack, func and shift, fast corner
      - 0 ps, with 8 ps of uncertainty, and 4 to 6 ps kept for flat timing
-     - 9.8 ps (28.6 ps at the slow corner)
+     - 9.7 ps (26.3 ps at the slow corner)
    * - shift mode at 10 ns, setup, slow corner
      - 0 ps
-     - 9,029 ps
+     - 9,023 ps
    * - register clock arrival, slow corner
      - about 300 ps across both levels
-     - 171.1 ps
+     - 169.8 ps
    * - skew between registers
      - within the 100 ps of both levels
-     - 12.2 ps, registers on port paths at most 6.7 ps from the mean
+     - 8.8 ps, registers on port paths at most 5.0 ps from the mean
    * - clock pin slew, typical corner
      - 60 ps
-     - 27.6 ps
-   * - static drop, at 45.7 mW (21.5 mW in the memories)
+     - 28.7 ps
+   * - static drop, at 45.6 mW (21.5 mW in the memories)
      - 0.75%
-     - 0.71% (4.95 mV)
+     - 0.51% (3.60 mV) on VDD, 0.42% on VSS
+   * - die area
+     - at most 11,030 um²
+     - 11,025.6 um²
    * - router and DRC markers
      - none
      - none beyond the 11 rules that stock blocks break
    * - SLVT cells
      - 32%
-     - 10.7% of 30,450 cells
+     - 9.8% of 30,289 cells
    * - utilization, cells, taps and memories over the core
      - 54% at placement
      - 54.1% placed, 54.8% routed
 
-The utilization grows by the clock tree and 409 hold buffers after placement. The sign-off DRC
+The utilization grows by the clock tree and 383 hold buffers after placement. The sign-off DRC
 runs the deck on 36 of the die's 121 windows. Over the memories, where the grid was changed
-last, the GDS of run r16 was also checked in three clips by hand; that was not repeated on the
-layout of run r19, whose grid is the same.
+in run r16, the GDS of that run was also checked in three clips by hand. That was not repeated
+on later layouts. Their grid over the memories is the same, and the strap pairs of run r20
+stand beside the memories, not over them.
 
 Top floorplan
 -------------
@@ -648,7 +672,7 @@ pin, and the second at the spine's centre at the foot of the channel between ``u
 spine to the eight partition clock pins, to the clusters of the top's flip-flops and to the top's
 own clock gate (``u_datapath_gate``), whose branch is balanced with the rest. The partitions'
 timing views give the delay of each partition's own tree behind its pin as a clock tree path
-(137 to 167 ps at the slow corner, early to late at a sharp edge, and 87 to 107 ps at the fast
+(137 to 165 ps at the slow corner, early to late at a sharp edge, and 88 to 105 ps at the fast
 one), and the builder balances the top's flip-flops to it. Its buffers are SLVT (BUFx8 to
 BUFx24), which shortens the insertion delay that the top's flip-flops must match, and its own
 skew is bounded at 30 ps, so that it spends none on timing. ``reg_clk`` has a tree of six buffers
@@ -659,40 +683,37 @@ inputs of the seven core chains (``scan_in[38:32]``) get 80 ps more hold there. 
 across both levels counts them from the mean arrival over the port registers of both levels,
 which at the fast corner is about 75 ps ahead of the top's own because the partitions' input
 registers count too, and without the extra margin the chains' first flip-flops missed hold by
-31.4 ps in that reading (run t6). With it the flat hold slack is +8.8 ps (run t9).
+31.4 ps in that reading (run t6). With it the flat hold slack is +9.8 ps (run t11).
 
-.. list-table:: Top clock tree, extracted, nominal (no derate), ps (run t9)
+.. list-table:: Top clock tree, flat timing across both levels, without derates, ps (run t11)
    :header-rows: 1
 
    * - item
      - slow corner
      - fast corner
-   * - partition clock pins
-     - 133 to 152
-     - 91 to 110
    * - top flip-flops (9,376 clock pins)
-     - 292 to 313, mean 303
-     - 188 to 207, mean 198
-   * - partitions' flip-flops, behind their pins
-     - 283 to 310, mean 297
-     - 180 to 209, mean 195
-   * - partitions' memory clock pins
-     - 298 to 319
-     - 191 to 212
+     - 292.7 to 302.8, mean 298.4
+     - 189.2 to 202.6, mean 194.4
+   * - partitions' flip-flops and memories, behind their pins (51,072 clock pins)
+     - 279.1 to 307.8, mean 288.4
+     - 182.3 to 203.4, mean 191.3
    * - skew across both levels
-     - 36
-     - 33
+     - 28.6
+     - 21.1
    * - ``reg_clk`` flip-flops
-     - 107 to 110
-     - 71 to 73
+     - 101.7 to 105.8
+     - 67.4 to 69.8
 
-The insertion delay is about 300 ps at the slow corner, as the plan asks: 303 ps at the top's
-flip-flops and 297 ps at the partitions' without derates, and a mean of 313 ps over both levels
-with the 5% late derate (``make signoff-clock-skew``). The partitions' pins cannot be reached in
-less than about 140 ps along the trunk and the spine, and the partitions' SLVT trees add about
-155 ps behind them. With the RVT trees of run r17 the same top came to about 410 ps (run t7). The
-skew across both levels is 36 ps without derates, and 38.1 ps with the derates, early against
-late.
+Each figure is the mean of the late arrival taken back by the 5% late derate and the early
+arrival taken back by the 5% early derate, from the flat timing sessions. The insertion delay is
+about 300 ps at the slow corner, as the plan asks: 298 ps at the top's flip-flops and 288 ps at
+the partitions' without derates, and a mean of 313.2 ps over both levels with the 5% late derate
+(``make signoff-clock-skew``). The partitions' pins cannot be reached in less than about 140 ps
+along the trunk and the spine, and the partitions' SLVT trees add about 150 ps behind them. With
+the RVT trees of run r17 the same top came to about 410 ps (run t7). The skew across both levels
+is 28.6 ps without derates and 29.2 ps in the late arrivals with the derates (22.0 ps at the fast
+corner). The latest clock pin is a weight memory's in ``u_ap7``, at 330.9 ps with the late
+derate.
 
 Top routing
 -----------
@@ -701,9 +722,10 @@ Signals route on M2 to M7 (``MAX_ROUTING_LAYER``), and M8 and M9 carry only the 
 The flow's repair would buffer every net into or over a partition against crosstalk, which no
 limit of the specification asks for. At global routing that took 10,906 buffers and left the
 routes overflowing (run t1), so ``flow/top/repair_settings.tcl`` turns those cures off before the
-clock tree. The legs run horizontally on M6 between the top's supply straps, and M6 takes a
-global routing adjustment of 0.15 against 0.25 on the other layers (``flow/top/fastroute.tcl``),
-since the stock value held back free tracks at the combiner (run t3). Detailed routing runs on
+clock tree. The legs run horizontally on M4 and M6 along the spine, M4 carrying the larger part
+of every leg and error path (:doc:`leg_table`). M6 takes a global routing adjustment of 0.15
+against 0.25 on the other layers (``flow/top/fastroute.tcl``), since the stock value held back
+free tracks at the combiner (run t3). Detailed routing runs on
 eight threads. The kit has no antenna rules, and the checks found no antenna violation.
 
 .. list-table:: Top after routing (run t5)
@@ -741,8 +763,9 @@ partition's register files are empty cells in both streams (``GDS_ALLOW_EMPTY``)
 .. figure:: images/top_routed.png
    :width: 100%
 
-   The routed top of run t9, drawn by ``flow/scripts/picture.tcl`` without the supply nets
-   (``make top-routed-picture``).
+   The routed top of run t11, drawn by ``flow/scripts/picture.tcl`` without the supply nets
+   (``make top-routed-picture``). Each partition's memories (cyan) are placed into its abstract
+   from the partition's final DEF.
 
 The table above is from run t5. The top was then rebuilt with the reset bypass built from kit
 cells, the denser grid over the partitions and the extra hold margin on the top chains' scan
@@ -752,9 +775,49 @@ static drop (1.29% on VDD and 1.31% on VSS against 2.25%). The 756 M4.W.3 marker
 inside the partitions over their register files, where the partition's earlier memory grid
 landed V4 vias on M4 supply bars that the empty register-file cells do not stream; they are gone
 with the partition GDS of run r16. The top was rebuilt once more on the views of the partition
-with its SLVT tree (run t9). Its whole sign-off run passes with setup +59.2 ps at the slow corner,
-hold +8.7 ps at the fast one and the same static drop, and the routed picture above is from that
-run.
+with its SLVT tree (run t9), and again on the partition of run r20 with a kept buffer on every
+input port that the repairs had left bare (runs t10 and t11). The whole sign-off run of t11
+passes with setup +44.2 ps at the slow corner, hold +9.7 ps at the fast one and a static drop of
+1.29% on VDD and 1.30% on VSS, and the routed picture above is from that run.
+
+Top views
+---------
+
+``make top-handoff-views`` writes the top's abstract and timing views beside its final layout,
+as ``make aperture-views`` does for the partition: ``eqc_top.lef`` with the signal pins on their
+layers and edges, the supply pins on M9 and every layer in use blocked, and ``eqc_top_slow.lib``
+and ``eqc_top_fast.lib``, each corner in a session of its own, in mode ``func``, from the
+constraints without ``set_driving_cell`` and with the partitions' views of the same corner. The
+script checks the abstract it has written (every layer in use blocked, supply pins on the grid's
+top layer) and stops otherwise. ``make top-mode-sdc`` and ``make aperture-mode-sdc`` write each
+level's constraints for one mode as the timer holds them on the final layout.
+
+The figures below are read from the views of run t11, at a sharp input edge and a load of
+4 fF, in ps. Like the partition's, the views carry no derate. The clock tree paths end partly at
+the memories' clock pins inside the partitions, whose load comes from the memories' typical
+view, so they are estimates. No port path of the top passes through a memory.
+
+.. list-table:: Top views (run t11)
+   :header-rows: 1
+
+   * - item
+     - slow corner
+     - fast corner
+   * - clock tree path of ``clk``, early to late
+     - 263.9 to 317.5
+     - 175.0 to 214.8
+   * - clock tree path of ``reg_clk``, early to late
+     - 90.3 to 104.1
+     - 61.9 to 68.9
+   * - ``sym_*`` clock to output, early to late
+     - 484.6 to 582.8
+     - 319.6 to 368.5
+
+With the views' own constraints and the 5% derates applied by the reader, the worst hold slack at
+the fast corner is 16.3 ps at ``smp*``, 8.5 ps at the register port's inputs, 10.5 ps at the
+core chains' ``scan_in`` and 7.6 ps at ``scan_in[39]``. These readings have no driving cell at the
+inputs and come within about 20 ps of sign-off's, which counts a BUFx4 driver. The chip's own
+drivers take the place of that buffer.
 
 Top flow
 --------
@@ -797,6 +860,10 @@ Top flow
      - ``top-finish``, ``top-gds``
      - M8 and M9 resistance for the drop analysis (``flow/top/final_report.tcl``); final DEF,
        netlist, extraction and SPEF; GDS with the partition's merged in
+   * - views
+     - ``top-handoff-views``, ``top-mode-sdc``
+     - abstract and slow and fast timing views, one corner a session; constraints of each mode
+       (Top views)
    * - checks
      - ``top-picture``, ``top-routed-picture``, ``top-early-placed``
      - pictures of the placed and the routed top; the sign-off command's early run on the placed

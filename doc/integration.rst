@@ -1,68 +1,260 @@
 Integration notes
 =================
 
-This page is for the team that places ``eqc_top`` in the terminal's chip. The design, its ports
-and its registers are described in :doc:`specification` and :doc:`interface`, and the layout of
-both levels in :doc:`implementation`.
+``eqc_top`` is a hard block of 454.032 um by 253.26 um in ASAP7. It contains eight copies of the
+partition ``eqc_aperture`` in two rows and the spine logic between them. Its function, ports and
+registers are specified in :doc:`specification` and :doc:`interface`, and both levels' layout is
+described in :doc:`implementation`. Figures measured on a particular layout (slack, skew, static
+drop, utilization) are kept in the README's table of targets and in :doc:`implementation`, and are
+not repeated here.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the checkout. Nothing below is committed, since each is made by
-the flow.
+``make handoff`` builds every view from the checkout into ``build/handoff/``. The views are made by
+the flow from the layouts that sign-off reads, and none of them is committed. ``HANDOFF_RUN`` names
+the run that made the layouts, and the manifest records it.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - level
-     - made by
-   * - GDS
-     - ``eqc_top`` with the eight partitions merged, and ``eqc_aperture`` alone
-     - ``make top-gds``, ``make aperture-gds``
-   * - LEF abstract
-     - ``eqc_aperture``, from its routed database
-     - ``make aperture-views``
-   * - Liberty, slow and fast corners
-     - ``eqc_aperture``, each corner written in a session of its own from constraints without
-       driving cells
-     - ``make aperture-views``
-   * - netlist, SPEF, SDC
-     - both levels, from the final databases
-     - the final stage of each level
+   * - file
+     - contents
+   * - ``eqc_top.gds``
+     - layout of the top with the eight partitions' layouts merged in
+   * - ``eqc_aperture.gds``
+     - layout of the partition
+   * - ``eqc_top.lef``, ``eqc_aperture.lef``
+     - abstracts
+   * - ``eqc_top_slow.lib``, ``eqc_top_fast.lib``
+     - timing views of the top at the slow and fast corners, mode ``func``
+   * - ``eqc_aperture_slow.lib``, ``eqc_aperture_typical.lib``, ``eqc_aperture_fast.lib``
+     - timing views of the partition, which the top was built against
+   * - ``eqc_top.v``, ``eqc_aperture.v``
+     - final netlists, the top's with the partitions as instances of ``eqc_aperture``
+   * - ``eqc_top.spef``, ``eqc_aperture.spef``
+     - extracted parasitics of each level
+   * - ``eqc_top_func.sdc``, ``eqc_top_shift.sdc``, ``eqc_aperture_func.sdc``, ``eqc_aperture_shift.sdc``
+     - constraints of each mode as the timer holds them on the final layout, with propagated clocks
+   * - ``MANIFEST``
+     - size and SHA-256 of every file, the source commit (marked when the checkout had uncommitted
+       changes) and the run that made the layout
 
-Using the partition
--------------------
+The timing views carry no on-chip variation derate, so the chip's constraints must apply their
+own. This project's constraints apply 5% late and early, and 10% on the memories' arcs. The
+partition's views hold the functional and the shift arcs, since they are written with
+``scan_en`` free. The top's views are written in mode ``func``. Each view is written in a
+session with its corner alone, and without a driving cell at the inputs. The numbers that the
+views carry, such as the clock tree path behind each clock pin, are listed in
+:doc:`implementation` under Partition views and Top views.
 
-The partition is hardened once and placed eight times. The north row (``u_ap0`` to ``u_ap3``) is
-placed R0 and the south row (``u_ap4`` to ``u_ap7``) MX, so that each partition's sample pins
-face its die edge. Its pins are on M5 at fixed positions on the north (outer) and south (spine)
-edges, and its supplies are M6 straps that the top joins through M7 straps. The partition
-routes on M1 to M6 only, so the top may route M7 over it. Its port budgets, its pin order and
-the derivation of both are in :doc:`implementation`. Its clock enters on the south edge and
-drives the root clock gate, whose insertion delay the top's tree balances against.
+The register-file macros (``fakeregfile_32x46`` and ``fakeregfile_128x64``) are empty cells in
+both streams, since the kit has no layout for them. Their layouts must be merged in at the chip.
 
-Clocks and resets
------------------
+Pins, budgets and legs
+----------------------
 
-``clk`` enters the top on the north edge between ``u_ap1`` and ``u_ap2``. ``reg_clk`` and both
-resets enter on the east edge. The two clocks are asynchronous, and the crossings between them
-are the register port's synchronized request and completion, with the fields and read data
-qualified by them. Both resets are asynchronous at the ports and released through the design's
-own synchronizers, with the minimum lengths of :doc:`interface`.
+The pins of both levels, with layer, edge and position, and the port budgets with their derivation
+are listed in :doc:`pin_order`, which ``make pin-order`` generates from the final DEFs. The stations,
+layer and flat slack of every spectrum leg and error broadcast path are listed in :doc:`leg_table`.
 
-Test
+The top routes signals on M2 to M7 and carries its supplies on an M8 and M9 mesh. Each partition
+routes on M1 to M6. The north row (``u_ap0`` to ``u_ap3``) is placed R0 and the south row
+(``u_ap4`` to ``u_ap7``) MX, so that each partition's sample pins face the nearer die edge.
+
+Clocks
+------
+
+Every flip-flop of both levels is clocked on the rising edge. The two clocks are asynchronous, and
+the only crossings between them are in the register port, where the request and its completion
+are synchronized and the fields and read data are qualified by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, mode ``func``
+     - period, mode ``shift``
+     - uncertainty, setup and hold
+   * - ``clk``
+     - ``clk``, north edge, in the channel between ``u_ap1`` and ``u_ap2``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``reg_clk``
+     - ``reg_clk``, east edge
+     - 10 ns
+     - 10 ns
+     - 30 ps, 8 ps
+
+The top's clock tree runs from the ``clk`` pin to the clock pin on each partition's spine edge,
+where the partition's root clock gate drives its own tree. Port budgets are counted from the mean
+clock arrival at the level's registers, not from the clock pin.
+
+Resets
+------
+
+Both resets are active low and asynchronous at their pins on the east edge. Each is released
+through its own domain's synchronizer, and ``test_mode`` high bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - the core domain, including the partitions and the core side of the register port
+     - 48 cycles of ``clk``
+   * - ``reg_rst_n``
+     - the ``reg_clk`` side of the register port
+     - 4 cycles of ``reg_clk``
+
+The constraints bound both reset inputs to one core period (1 ns) with no hold check, and
+``reg_rst_n`` clears ``reg_ack`` without a clock edge. What each reset does to a transfer in
+progress is given in :doc:`interface` under Resets.
+
+Scan
 ----
 
-``test_mode`` bypasses the reset synchronizers. In shift mode (``scan_en`` = 1, ``test_mode``
-= 1) the 40 chains of ``scan_in``/``scan_out`` shift at 100 MHz: four a partition, bits 4A+3
-to 4A beside ``smpA``, seven core chains on bits 38 to 32 and the ``reg_clk`` chain on bit 39.
-Every scan flip-flop of ASAP7 has only an inverting output, so a chain of odd length inverts.
-The chain lengths are reported by the scan shift check (:doc:`verification`).
+The design is full scan with 40 chains on ``scan_in`` and ``scan_out``. They shift in mode
+``shift``, with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz. Mode ``func`` holds
+both low. Only these two modes are constrained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - pins
+     - clock
+     - flip-flops
+   * - 4A to 4A + 3 (A = 0 to 7)
+     - chains 0 to 3 of partition ``u_apA``
+     - beside ``smpA``, north edge for A = 0 to 3, south edge for A = 4 to 7
+     - ``clk``
+     - 1,595 (chains 0 to 2), 1,596 (chain 3)
+   * - 32 to 38
+     - the top's core chains
+     - east edge
+     - ``clk``
+     - 1,339 (32 to 37), 1,340 (38)
+   * - 39
+     - the register port's chain
+     - east edge
+     - ``reg_clk``
+     - 63
+
+The order of each chain is written to ``scan_chains.txt`` beside each level's final layout.
+Every ASAP7 scan flip-flop has only an inverting output, so a chain of odd length returns its
+input inverted. The reset synchronizers' flip-flops have an asynchronous reset and are not on any
+chain.
 
 Power
 -----
 
-The top's supplies are on an M8 and M9 mesh. The static IR budget is 3% in all, shared as 0.75%
-inside a partition and 2.25% in the top. The memories' power for IR is 2.5 mW for each 128x64
-and 1.2 mW for each 32x46.
+The supplies are ``VDD`` and ``VSS``. The top's supply pins are its M9 straps. The M8 and M9 mesh
+reaches each partition through M7 straps that join the partition's supply pins, which are its M6
+straps.
+
+The static drop limit is 3% of the supply, shared as 0.75% inside a partition and 2.25% in the
+top, since the drops of the two levels add. The top's analysis takes ideal supplies at its M9
+pins, so the chip's own drop to those pins is outside this budget. The memories have no power
+view of their own beyond the internal power of their Liberty views. The specification assumes
+2.5 mW for each 128x64 macro and 1.2 mW for each 32x46 macro (``power.macro_mw`` in
+``signoff/eqc_aperture.limits.toml``). On the workload the Liberty views give more, about 8 mW
+for the 128x64 and 6.7 mW for each 32x46, and the drop analysis uses those figures. The power
+and the drop are estimates on that basis.
+
+Estimates and checks not run
+----------------------------
+
+The memories have a typical timing view only, so every slack that rests on them is an estimate.
+Their cell delays carry a derate of 10% both ways at every corner (0.90 early, 1.10 late) in place
+of the 5% that every other cell carries (``constraints/eqc_aperture.sdc``).
+
+The sign-off command runs the DRC deck on a sample of windows: 240 of the 1,196 windows of the top's
+die and 36 of the 121 of the partition's. The windows left out have not been checked, and a run
+with another ``--seed`` draws others. Markers in rules that stock blocks of the kit break too are counted but not
+judged. The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the cells' pins and
+extracts no device.
+
+The sign-off reports (``build/signoff/eqc_top/report.json`` and
+``build/signoff/eqc_aperture/report.json``) give the notes below. The mutants that survive are
+listed with their reasons in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - note
+   * - testbench
+     - partition
+     - Tested through the top's testbench, in each of the eight instances.
+   * - equivalence
+     - both
+     - Compared only with ``scan_en`` (and at the top ``test_mode``) low, so ``scan_out`` is not
+       compared. About 5% of the compare points rest on 20,000 random cycles instead of a proof.
+   * - size
+     - top
+     - Cells inside the partitions are not counted.
+   * - structure
+     - top
+     - The 17 unread inputs (``reg_wdata[31:15]``) are listed with a reason.
+   * - crossings
+     - both
+     - Mode ``shift`` is not searched. An input that the SDC times against a clock is taken as
+       synchronous unless the configuration names it. Gray coding, pulse widths and the data's
+       stability are left to the testbench.
+   * - crossings
+     - top
+     - ``rst_n`` in mode ``shift`` is listed with a reason and not verified.
+   * - macros
+     - top
+     - The memories are not placed at this level, so their views are not compared there.
+   * - routing
+     - both
+     - Nets with a non-default rule (the clock nets) are held to the LEF's spacing, not the rule's.
+   * - antennas
+     - both
+     - The kit has no antenna rules.
+   * - power
+     - both
+     - Activity comes from a simulation without cell delays, so glitch power is left out. The
+       top counts each partition with the power of the partition's own run.
+   * - static drop
+     - both
+     - The analysis is static, with ideal supplies at the level's supply pins (M6 in the
+       partition, M9 at the top).
+   * - DRC, LVS
+     - partition
+     - The memories are black boxes without layout, taken as their LEF pins.
+   * - LVS
+     - top
+     - The partitions are traced to their pins and not checked inside.
+   * - corners
+     - both
+     - One set of RC rules serves the slow and the fast corner.
+   * - slack
+     - partition
+     - Paths that touch the memories are estimates.
+   * - slack
+     - top
+     - The partitions are timed by their Liberty views, not flat. Flat timing across both levels
+       is the project's own check (``make signoff-flat-timing``).
+   * - electrical
+     - both
+     - Neither Liberty nor the SDC limits fanout.
+   * - constraints
+     - top
+     - ``rst_n`` and ``reg_rst_n`` are timed by their maximum delay alone, with no port budget.
+   * - configuration
+     - both
+     - No view is listed as rebuilt, no fault is listed and nothing is frozen. The partition holds
+       no hardened block of its own.
+   * - record
+     - both
+     - A run with ``--record`` writes its figures to ``runs/signoff.csv`` and does not compare
+       them. Other whole runs compare them with that file.

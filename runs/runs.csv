@@ -57,3 +57,4 @@ t9,2026-12-25,eqc_top,sign-off (pass; whole run with --record; flat insertion 31
 c2,2026-12-25,both,make signoff from a fresh clone of ee5a842 (both pass; layouts bit for bit as r19 and t9),59.2,0,8.7,0,0,7945
 r20,2026-12-25,eqc_aperture,sign-off (pass; strap pairs at row dead ends; ir 0.51%),23.3,0,9.7,0,0,5553
 t10,2026-12-25,eqc_top,sign-off (fail: reg_rst_n without a port buffer; on partition r20),23.0,0,9.7,0,0,7891
+t11,2026-12-25,eqc_top,sign-off (pass; port buffer on reg_rst_n; on partition r20),44.2,0,9.7,0,0,7907

@@ -21,16 +21,16 @@ eqc_top,bench_idle_end_ns,8073.5
 eqc_top,bench_idle_start_ns,3794.5
 eqc_top,bench_steady_end_ns,13632.5
 eqc_top,bench_steady_start_ns,706.5
-eqc_top,cell_area_um2,7944.74
+eqc_top,cell_area_um2,7906.89
 eqc_top,core_area_um2,113408
 eqc_top,die_area_um2,114988
 eqc_top,excepted_endpoints,1599
 eqc_top,exceptions,11
-eqc_top,hold_slack_ns,0.008749
+eqc_top,hold_slack_ns,0.009711
 eqc_top,max_delays_ns,1
 eqc_top,period_ns,1
-eqc_top,power_mw,401.973
-eqc_top,setup_slack_ns,0.059186
+eqc_top,power_mw,401.097
+eqc_top,setup_slack_ns,0.044206
 eqc_top,synth_cells,45362
 eqc_top,timed_endpoints,38957
-eqc_top,wire_length_um,329496
+eqc_top,wire_length_um,327382

@@ -383,7 +383,7 @@ ci:
 
 .PHONY: clean FORCE
 clean:
-	rm -rf build/aperture build/top build/signoff
+	rm -rf build/aperture build/top build/signoff build/checks build/handoff build/pin_order build/unit
 FORCE:
 
 # Project checks: what the sign-off command does not measure, on the final layout of both levels. Each

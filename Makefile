@@ -131,18 +131,23 @@ aperture-finish: $(APERTURE)/finish.done
 aperture-gds: $(APERTURE)/gds.done
 aperture-views: $(APERTURE)/views.done
 
-# constraints of each mode as the timer holds them on the final layout, with the port budgets on the routed tree
+# constraints of each mode as the timer holds them on the final layout, with the port budgets on the routed tree;
+# level $(1), constraints $(2)
 HANDOFF_MODES := func shift
+
+define mode_constraints
+for mode in $(HANDOFF_MODES); do \
+  SIGNOFF_MODE=$$mode $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
+    RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/$(2) || exit 1; \
+done
+endef
 
 $(APERTURE)/modes.stamp: $(APERTURE)/finish.done FORCE
 	$(call stamp,$@,$(APERTURE_RESULTS)/6_final.odb $(APERTURE_RESULTS)/6_final.spef constraints/eqc_aperture.sdc \
 	  flow/scripts/mode_constraints.tcl)
 
 $(APERTURE)/modes.done: $(APERTURE)/modes.stamp
-	for mode in $(HANDOFF_MODES); do \
-	  SIGNOFF_MODE=$$mode $(call flow,aperture) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
-	    RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/constraints/eqc_aperture.sdc || exit 1; \
-	done
+	$(call mode_constraints,aperture,constraints/eqc_aperture.sdc)
 	touch $@
 
 .PHONY: aperture-mode-sdc
@@ -563,10 +568,7 @@ $(TOP)/modes.stamp: $(TOP)/finish.done FORCE
 	  flow/scripts/mode_constraints.tcl)
 
 $(TOP)/modes.done: $(TOP)/modes.stamp
-	for mode in $(HANDOFF_MODES); do \
-	  SIGNOFF_MODE=$$mode $(call flow,top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
-	    RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/constraints/eqc_top.sdc || exit 1; \
-	done
+	$(call mode_constraints,top,constraints/eqc_top.sdc)
 	touch $@
 
 .PHONY: top-handoff-views top-mode-sdc

@@ -190,14 +190,14 @@ sign-off configuration, the run records and the layout picture.
      - ``make handoff`` writes the top's LEF abstract (supply pins on M9) and its Liberty at the
        slow and fast corners, each corner in a session of its own, from constraints without
        ``set_driving_cell``.
-     - ``make handoff`` in the release run
+     - ``make handoff`` in run c3 (release 1.0)
    * - I4
      - Both SDC files choose their mode by an environment variable, so no file holds the
        constraints of one mode.
      - minor
      - ``make handoff`` writes the SDC of each level and mode as the timer holds it on the final
        layout, with propagated clocks. The committed constraints are unchanged.
-     - ``make handoff`` in the release run
+     - ``make handoff`` in run c3 (release 1.0)
    * - I5
      - Every leg listed M1 to M7 in the top and M1 to M6 in the partition, which said nothing of
        where the buses run.

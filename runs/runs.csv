@@ -58,3 +58,4 @@ c2,2026-12-25,both,make signoff from a fresh clone of ee5a842 (both pass; layout
 r20,2026-12-25,eqc_aperture,sign-off (pass; strap pairs at row dead ends; ir 0.51%),23.3,0,9.7,0,0,5553
 t10,2026-12-25,eqc_top,sign-off (fail: reg_rst_n without a port buffer; on partition r20),23.0,0,9.7,0,0,7891
 t11,2026-12-25,eqc_top,sign-off (pass; port buffer on reg_rst_n; on partition r20),44.2,0,9.7,0,0,7907
+c3,2026-12-25,both,release 1.0: clean build of 2c1fa64; make signoff and --release pass at both levels; checks 8 of 8,44.2,0,9.7,0,0,7907

@@ -16,6 +16,32 @@ south row flipped, each with its three register files, and the spine with the co
 transform, slicer and error transform between them. The soft output and register port are on
 the east edge.
 
+## Release 1.0
+
+**Release 1.0 is built from the sources of commit 2c1fa64.** Run c3 emptied the build folder of
+the project's own checkout and ran, from that commit, `make signoff` (both levels to GDS, the
+whole sign-off run of each and the project's checks), `make handoff` and the sign-off command's
+release runs of both levels. `make signoff` gave SIGNOFF PASS at both levels and the project's
+checks passed 8 of 8. The release runs gave SIGNOFF PASS at both levels. The figures below are those of
+runs r20 and t11, which c3 reproduced: the same DEF and netlists, and every recorded figure
+equal. Later commits change documents and the generated pages' run names only, and one Makefile
+recipe that runs the same commands (`runs/c3.rst`).
+
+- **Closed:** every target of the specification and every locked limit at both levels,
+  including the outline goals on die area, flat timing across both levels, the leg table and the
+  hand-off views.
+- **Open:** nothing. The pending list is empty.
+- **Checked in part or estimated:** the sign-off command runs the DRC deck on 36 of the
+  partition's 121 windows and 240 of the top's 1,196; LVS traces the GDS's metal to the cells'
+  pins, since the kit has no LVS deck; the memories have typical timing views only, so every
+  slack through them is an estimate, and their power in the drop analysis is what their Liberty
+  gives. `doc/integration.rst` lists each such note of the sign-off reports.
+- **Views:** `make handoff` writes into `build/handoff/` the GDS of the top (eight partitions
+  merged in) and of the partition, the LEF abstracts of both, Liberty of the top at the slow and
+  fast corners and of the partition at slow, typical and fast, the final netlists and SPEF of
+  both, the constraints of both levels in modes `func` and `shift`, and a manifest of sizes and
+  sha256 (listed in `runs/c3.rst`).
+
 ## Status
 
 **Signed off at both levels.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of
@@ -23,7 +49,8 @@ the sign-off command (run r20), and the top `eqc_top` in its whole run on the la
 partition merged in (run t11), both in modes `func` and `shift` at every corner, with the
 outline goals on die area judged at both levels. The pending list is empty. The project's own
 checks (`make signoff-scripts`) pass 8 of 8 on the same layouts. The layouts are built from
-commit 4152ebd. Later commits add the hand-off targets and pages and change no layout.
+commit 4152ebd. Later commits add the hand-off targets and pages and change no layout. `make ci`
+passed 10 of 10 in a fresh clone of commit 2c1fa64 with an empty HOME.
 
 **RTL freeze** is declared at commit fc25d13, the last change to `rtl/`. Any later RTL change
 needs a reason from a report, a review or a failing test, given in its commit. The outline

@@ -40,6 +40,10 @@ the run that made the layouts, and the manifest records it.
      - size and SHA-256 of every file, the source commit (marked when the checkout had uncommitted
        changes) and the run that made the layout
 
+The constraints of each mode are written by the timer and carry no comments. The written reason
+for every timing exception is in the committed constraints (``constraints/eqc_top.sdc`` and
+``constraints/eqc_aperture.sdc``), which choose their mode from ``SIGNOFF_MODE``.
+
 The timing views carry no on-chip variation derate, so the chip's constraints must apply their
 own. This project's constraints apply 5% late and early, and 10% on the memories' arcs. The
 partition's views hold the functional and the shift arcs, since they are written with

@@ -618,3 +618,4 @@ handoff-manifest:
 	  echo "$(HANDOFF_RULE)"; \
 	} > $(HANDOFF)/MANIFEST.new && mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
 	@echo "hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+include eco/e1.mk

@@ -86,3 +86,8 @@ e1-gds: $(ECO)/gds.done
 
 # bench of revision 2: cases and runs of the patched copy
 -include eco/e1_bench.mk
+
+# the frozen table's except list of eqc_top_e1 from the ECO's record, written into the configuration
+.PHONY: e1-frozen-except
+e1-frozen-except: $(ECO)/route.done
+	python3 flow/eco/frozen_except.py --changes $(E1_RESULTS)/eco_changes.txt --config signoff/eqc_top_e1.toml

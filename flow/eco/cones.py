@@ -23,7 +23,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 TIE = re.compile(r"^TIE(HI|LO)")
 
 
-WORD_BITS = 4096
+WORD_BITS = 16384
 ALL = (1 << WORD_BITS) - 1
 
 
@@ -281,15 +281,16 @@ def main():
     registers = sorted({point[1] for point in differing if point[2] == "D"})
     new_registers = [name for name in registers if ("register", name, "D") not in old_points]
 
-    # Released nets that the layout still holds, by function. A copied cone stops at such a net and
-    # joins it, so that shared logic (the reset, decoders, comparisons) is not built twice.
+    # Released nets of the layout, by their function there, since the layout's repairs may rebuild logic
+    # under a net's old name. A copied cone stops at such a net and joins it, so that shared logic (the
+    # reset, decoders, comparisons) is not built twice.
     layout = Netlist(arguments.layout, directions, functions)
     by_value = {}
-    for net, (name, _) in sorted(released.driver.items()):
-        if released.kind(name) != "gate" or net not in layout.driver or layout.kind(layout.driver[net][0]) != "gate":
+    for net, (name, _) in sorted(layout.driver.items()):
+        if layout.kind(name) != "gate" or net not in released.driver:
             continue
-        value = released.digest(net)
-        if value not in (0, ALL):
+        value = layout.digest(net)
+        if value not in (0, ALL) and released.digest(net) == value:
             by_value.setdefault(value, net)
     for name in registers:
         stack = [changed.cells[name][1]["D"]]

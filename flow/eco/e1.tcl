@@ -296,13 +296,18 @@ proc legalize_new {} {
 
 legalize_new
 
-# clocks: each new register joins the leaf net of the nearest released register on its clock
+# Clocks. The new registers get leaf buffers of their own, one for each net that drives the leaf
+# buffers of their nearest released registers on the same clock, and a copy of such a leaf buffer,
+# so that they arrive with their neighbours. Hung on released leaves instead, 20 new sinks made one leaf late enough to
+# take 6.7 ps from the error legs it also clocks (run e1d), and spread two to a leaf they moved the
+# hold of released paths that the ECO may not repair (run e1e).
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+set by_parent {}
 foreach flop $new_registers {
   set best ""
   foreach name [dict get $clock_siblings [$flop getName]] {
@@ -316,10 +321,43 @@ foreach flop $new_registers {
       set best_far $far
     }
   }
-  set net [[$best findITerm CLK] getNet]
-  [$flop findITerm CLK] connect $net
-  lappend touched $net
+  set leaf_driver [[driver_of [[$best findITerm CLK] getNet]] getInst]
+  dict lappend by_parent [[[$leaf_driver findITerm A] getNet] getName] [list $flop $leaf_driver]
 }
+
+set clock_buffers {}
+dict for {parent_name members} $by_parent {
+  set parent [$block findNet $parent_name]
+  set leaf_driver [lindex $members 0 1]
+  set leaf [[[$leaf_driver findITerm Y] getNet] getName]
+  set flops [lmap member $members {lindex $member 0}]
+  set index [llength $clock_buffers]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_eco_$index]
+  set net [eco_net clknet_eco_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $net
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  lappend clock_buffers $buffer
+  lappend touched $parent $net
+  puts "eco: [$buffer getName] ([[$buffer getMaster] getName]) beside $leaf, [llength $flops] flip-flops"
+}
+set record [open $results/eco_changes.txt a]
+foreach buffer $clock_buffers {
+  puts $record "added [$buffer getName] [[$buffer getMaster] getName]"
+}
+close $record
+legalize_new
 
 # Scan. Each new register goes into the chain of its own clock, just ahead of the nearest flip-flop
 # there: it takes that flip-flop's scan input, and drives it.
@@ -496,6 +534,9 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
+# The router moves sound wires of released nets to make way for the patch's (184 in run e1d, legs'
+# station outputs among them); neither dont_touch nor -first_nets held them, and held as special
+# wiring the legs left the patch 70 violations (runs e1g, e1h).
 set route_arguments {}
 append_env_var route_arguments dbProcessNode -db_process_node 1
 append_env_var route_arguments OR_SEED -or_seed 1

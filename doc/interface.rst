@@ -3,7 +3,8 @@ Interface
 
 This is what chip integration and a testbench see of ``eqc_top`` and of the partition
 ``eqc_aperture``. Times are counted in rising edges of ``clk`` as defined in
-:doc:`specification`.
+:doc:`specification`. Release 1.0 is revision 1. Revision 2 adds the automatic end of training
+and keeps the ports and pins. Where the two differ, the text and tables below name the revision.
 
 Top ports
 ---------
@@ -164,15 +165,18 @@ Register port
 The port is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds them until it sees ``reg_ack`` high. It
 then lowers ``reg_req``, and the port lowers ``reg_ack``. ``reg_rdata`` is valid while
-``reg_ack`` is high after a read. A new request may start once ``reg_ack`` is low. All five
-inputs are taken by ``reg_clk`` flip-flops at the east edge. The core carries out the access
-between 2 and 5 cycles of ``clk`` after the ``reg_clk`` edge that takes ``reg_req``.
+``reg_ack`` is high after a read. A new request may start once ``reg_ack`` is low. The inputs
+are taken by ``reg_clk`` flip-flops at the east edge. In revision 1 no register has a field above
+bit 14, so ``reg_wdata[31:15]`` are ignored and have no load. In revision 2 they are taken as well,
+for ``TRAIN_EXIT``. The core carries out the access between 2 and 5 cycles of ``clk`` after the
+``reg_clk`` edge that takes ``reg_req``.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses on ``reg_addr``. An address that is not listed reads as zero and
-ignores writes. Fields that are not listed read as zero.
+Addresses are word addresses on ``reg_addr``. An address that is not listed for the revision
+reads as zero and ignores writes, as 0x0d does in revision 1. Fields that are not listed read as
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +193,8 @@ ignores writes. Fields that are not listed read as zero.
      - 0 ``ADAPT``, 1 ``TRAIN``
      - 0x3
      - ``ADAPT`` enables the weight update (``cfg_adapt``); ``TRAIN`` selects the training
-       sequence as reference, else the decisions
+       sequence as reference, else the decisions. In revision 2 the automatic end of training
+       also clears ``TRAIN``.
    * - 0x01
      - ``MU``
      - read, write
@@ -263,8 +268,15 @@ ignores writes. Fields that are not listed read as zero.
      - ``ID``
      - read
      - 31:0
-     - 0x45514301
+     - 0x45514301 in revision 1, 0x45514302 in revision 2
      - design identifier
+   * - 0x0d
+     - ``TRAIN_EXIT``
+     - read, write, revision 2 only
+     - 31:0
+     - 0
+     - threshold of the automatic end of training, compared with ``ERROR_POWER``. A value of 0
+       disables it.
 
 Windows start at symbol 0 after reset and follow one another without a gap. A write of
 ``STAT_WINDOW`` starts a new window with the next block.
@@ -287,6 +299,27 @@ Where accesses meet the data path
   free, and each figure is always that of one whole window.
 * ``TRAIN_SEED`` and ``TRAIN_SLIP`` written in one block both apply, the seed first.
 * ``SATURATION``: a saturation in the cycle of a write 1 to clear stays set.
+
+Automatic end of training
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 2 an eligible window that closes at edge C is compared with ``TRAIN_EXIT`` in the
+cycle before edge C + 8, and the core clears ``CTRL.TRAIN`` at edge C + 8 if the comparison
+passes. The rule, C and the first symbol sliced against decisions are given in
+:doc:`specification` (Automatic end of training). Accesses meet it as follows.
+
+* A write of ``CTRL`` carried out at the edge of the clear stands, including a written ``TRAIN``
+  of 1.
+* The comparison reads ``CTRL.TRAIN`` as held in its own cycle, so a write of ``CTRL`` carried out
+  up to edge C + 7 decides whether the clear is made.
+* A write of ``TRAIN_EXIT`` carried out at edge C + 8 is not used by that comparison. One carried
+  out between the close and the comparison, at edges C + 1 to C + 7, is used.
+* A read of ``CTRL`` carried out at the edge of the clear returns either the old or the new value
+  of ``TRAIN``. The order is free.
+* ``rst_n`` resets ``TRAIN_EXIT`` to 0 and ``CTRL`` to 0x3, and no clear follows from a window that
+  closed before the reset.
+* ``reg_rst_n`` alone changes neither ``TRAIN_EXIT`` nor ``CTRL``, and a clear carried out while
+  ``reg_rst_n`` is low is kept.
 
 Resets
 ------

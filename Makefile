@@ -132,12 +132,12 @@ aperture-gds: $(APERTURE)/gds.done
 aperture-views: $(APERTURE)/views.done
 
 # constraints of each mode as the timer holds them on the final layout, with the port budgets on the routed tree;
-# level $(1), constraints $(2)
+# level $(1), constraints $(2), other flow variables $(3)
 HANDOFF_MODES := func shift
 
 define mode_constraints
 for mode in $(HANDOFF_MODES); do \
-  SIGNOFF_MODE=$$mode $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
+  SIGNOFF_MODE=$$mode $(call flow,$(1)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
     RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/$(2) || exit 1; \
 done
 endef
@@ -353,12 +353,16 @@ check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
 
 # sign-off's checks of the sources and the testbench
-.PHONY: aperture-design top-design
+.PHONY: aperture-design top-design e1-design
 aperture-design:
 	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eqc_aperture.design
 
 top-design:
 	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eqc_top.design
+
+# revision 2 from the patched copy of the sources
+e1-design: eco-sources
+	signoff run signoff/eqc_top_e1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_e1.design
 
 # unit runs of both 32-point transforms against the model's vectors; the run passes only on its
 # own last line
@@ -371,34 +375,76 @@ unit-fft32:
 	$(FOUR_STATE_SIM) $(FFT32_FILES) --top eqc_fft32_tb > build/unit/fft32.log 2>&1
 	tail -n 1 build/unit/fft32.log | grep -qx 'BENCH PASS'
 
-# continuous integration: every step runs, and the last line counts them
-CI_STEPS := check-tools unit-fft32 aperture-design top-design aperture-place aperture-equivalence aperture-early top-early \
-  check-floorplan check-floorplan-fails
+# Continuous integration: every step runs, and the last line counts them. The sign-off command's checks of the
+# sources run in the background beside the flow, the groups side by side and the steps of a group in turn, each
+# on NUM_CORES threads, so that the groups and the flow together stay within the machine's 15 cores. Each
+# group's log is shown when the flow's steps are done.
+CI_DESIGN_GROUPS := aperture-design,e1-design top-design
+CI_STEPS := check-tools unit-fft32 aperture-place aperture-equivalence aperture-early top-early check-floorplan \
+  check-floorplan-fails signoff-leg-changes-fails
+CI_LOGS := build/ci
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); passed=0; failed=0; background=(); \
+	for group in $(CI_DESIGN_GROUPS); do \
+	  name=$${group//,/_}; \
+	  for step in $${group//,/ }; do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "$$step" >> $(CI_LOGS)/$$name.passed; fi; \
+	  done > $(CI_LOGS)/$$name.log 2>&1 & \
+	  background+=($$!); \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	wait $${background[@]}; \
+	for group in $(CI_DESIGN_GROUPS); do \
+	  name=$${group//,/_}; \
+	  cat $(CI_LOGS)/$$name.log; \
+	  for step in $${group//,/ }; do \
+	    if grep -qx $$step $(CI_LOGS)/$$name.passed 2> /dev/null; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .PHONY: clean FORCE
 clean:
-	rm -rf build/aperture build/top build/signoff build/checks build/handoff build/pin_order build/unit
+	rm -rf build/aperture build/top build/signoff build/checks build/handoff build/pin_order build/unit build/ci
 FORCE:
 
 # Project checks: what the sign-off command does not measure, on the final layout of both levels. Each
 # check fails when an input is missing. CHECK_TOP_STAGE and CHECK_PARTITION_STAGE name an earlier stage
 # (3_place) for a look before the top is routed.
-CHECKS := build/checks
 CHECK_TOP_STAGE ?= 6_final
 CHECK_PARTITION_STAGE ?= 6_final
-CHECK_TOP = $(TOP_RESULTS)/$(CHECK_TOP_STAGE)
 CHECK_PARTITION = $(APERTURE_RESULTS)/$(CHECK_PARTITION_STAGE)
+
+# CHECK_VARIANT picks the top's layout: base for release 1.0, e1 for revision 2 (change E1), with its
+# patched sources. Both have the same partition.
+CHECK_VARIANT ?= base
+ifeq ($(filter $(CHECK_VARIANT),base e1),)
+$(error CHECK_VARIANT must be base or e1)
+endif
+CHECKS_base := build/checks
+CHECKS_e1 := build/checks/e1
+CHECK_RESULTS_base = $(TOP_RESULTS)
+CHECK_RESULTS_e1 = $(E1_RESULTS)
+CHECK_SOURCES_base := .
+CHECK_SOURCES_e1 = $(ECO_SRC)
+CHECK_RTL_base = $(RTL)
+CHECK_RTL_e1 = $(E1_RTL)
+CHECK_SOURCE_TARGET_e1 := eco-sources
+CHECKS = $(CHECKS_$(CHECK_VARIANT))
+CHECK_TOP = $(CHECK_RESULTS_$(CHECK_VARIANT))/$(CHECK_TOP_STAGE)
+CHECK_TOP_CHAINS = $(CHECK_RESULTS_$(CHECK_VARIANT))/scan_chains.txt
+CHECK_SOURCES = $(CHECK_SOURCES_$(CHECK_VARIANT))
+CHECK_RTL = $(CHECK_RTL_$(CHECK_VARIANT))
+CHECK_SOURCE_TARGET := $(CHECK_SOURCE_TARGET_$(CHECK_VARIANT))
 
 # targets of the specification
 UTILIZATION_PCT := 54
@@ -439,9 +485,49 @@ LEG_TABLE = python3 signoff/scripts/leg_table.py --top eqc_top --partition eqc_a
   --hold $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv \
   --run '$(LEG_TABLE_RUN)'
 
+# release 1.0 writes the page of the documents, revision 2 a table under build
+LEG_TABLE_OUTPUT_base := doc/leg_table.rst
+LEG_TABLE_OUTPUT_e1 = $(CHECKS)/leg_table.rst
+
 .PHONY: signoff-leg-table
 signoff-leg-table:
-	$(LEG_TABLE) --top-def $(CHECK_TOP).def --output doc/leg_table.rst
+	mkdir -p $(CHECKS)
+	$(LEG_TABLE) --top-def $(CHECK_TOP).def --output $(LEG_TABLE_OUTPUT_$(CHECK_VARIANT))
+
+# Change E1 must leave every leg as released: the same stations, registers and routed wire on each layer,
+# and the same flat slack within LEG_SLACK_TOLERANCE_PS. The ECO adds flip-flops to the top's clock tree and
+# extracts the top again, which can move a leg's slack a little without any change to the leg.
+LEG_SLACK_TOLERANCE_PS := 1.0
+LEG_COMPARE = python3 signoff/scripts/leg_compare.py --reference doc/leg_table.rst \
+  --slack-tolerance-ps $(LEG_SLACK_TOLERANCE_PS)
+
+.PHONY: signoff-leg-changes
+signoff-leg-changes:
+	@test $(CHECK_VARIANT) != base || { echo "leg changes: cannot run: release 1.0 is the reference, give CHECK_VARIANT=e1"; exit 1; }
+	$(LEG_COMPARE) --table $(CHECKS)/leg_table.rst --sources $(CHECK_TOP).def $(CHECK_TOP).v \
+	  $(CHECK_PARTITION).def $(CHECK_PARTITION).v $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv
+
+# The comparison must refuse a table in which one leg has gained a station, one has moved from M7 to M8,
+# and one has lost setup slack just beyond the tolerance. A hold slack moved just within it must pass.
+.PHONY: signoff-leg-changes-fails
+signoff-leg-changes-fails:
+	mkdir -p $(CHECKS)
+	awk -v tolerance=$(LEG_SLACK_TOLERANCE_PS) ' \
+	  /^   \* - / { field = 0; row = $$3 } \
+	  /^   \* - |^     - / { field++ } \
+	  field == 2 { row = row " " $$2 } \
+	  row == "``spec_*`` ``u_ap2``" && field == 4 { sub(/3$$/, "4") } \
+	  row == "``err_*`` ``u_ap5``" && field == 6 { sub(/M7 /, "M8 ") } \
+	  row == "``spec_*`` ``u_ap6``" && field == 10 { $$0 = sprintf("     - %.1f", $$2 - tolerance - 0.2) } \
+	  row == "``spec_*`` ``u_ap7``" && field == 11 { $$0 = sprintf("     - %.1f", $$2 + tolerance - 0.2) } \
+	  { print }' doc/leg_table.rst > $(CHECKS)/changed_legs.rst
+	! cmp -s doc/leg_table.rst $(CHECKS)/changed_legs.rst
+	! $(LEG_COMPARE) --table $(CHECKS)/changed_legs.rst > $(CHECKS)/changed_legs.log
+	grep -E '^leg changes: spec_\* u_ap2: stations 4, released 3$$' $(CHECKS)/changed_legs.log
+	grep -E '^leg changes: err_\* u_ap5: wire in the top M8 [0-9]+, .* released M7 ' $(CHECKS)/changed_legs.log
+	grep -E '^leg changes: spec_\* u_ap6: setup slack .* \(-[0-9.]+, tolerance ' $(CHECKS)/changed_legs.log
+	! grep -E '^leg changes: .*u_ap7' $(CHECKS)/changed_legs.log
+	grep -E '^leg changes: FAIL, 16 legs' $(CHECKS)/changed_legs.log
 
 # the table must refuse a top whose first spectrum bit of u_ap0 has lost its routing
 .PHONY: signoff-leg-table-fails
@@ -479,16 +565,18 @@ signoff-threshold-mix:
 
 # Standard-cell power of the idle run against the workload, each in the window that the testbench
 # prints. The RTL's register bits are carried onto the netlists' register outputs by name.
-POWER_SOURCES = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tb/eqc_tb_pkg.sv tb/eqc_tb.sv tests/power_dump.sv
+POWER_SOURCES = $(filter %_pkg.sv,$(CHECK_RTL)) $(filter-out %_pkg.sv,$(CHECK_RTL)) \
+  $(addprefix $(CHECK_SOURCES)/tb/,eqc_tb_pkg.sv eqc_tb.sv) tests/power_dump.sv
 
 .PHONY: signoff-idle-power
-signoff-idle-power:
+signoff-idle-power: $(CHECK_SOURCE_TARGET)
 	for file in $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_PARTITION).v $(CHECK_PARTITION).spef; do \
 	  test -r $$file || { echo "idle power: cannot read $$file"; exit 1; }; done
 	mkdir -p $(CHECKS)/power
 	for pair in workload:steady idle:idle; do \
 	  run=$${pair%:*}; window=$${pair#*:}; \
-	  $(RTL_DUMP_SIM) $(POWER_SOURCES) --top power_dump +test=$$run +vcd=$(CHECKS)/power/$$run.rtl.vcd \
+	  $(RTL_DUMP_SIM) $(POWER_SOURCES) --top power_dump +test=$$run +case_dir=$(CHECK_SOURCES)/tests/cases \
+	    +vcd=$(CHECKS)/power/$$run.rtl.vcd \
 	    > $(CHECKS)/power/$$run.log 2>&1 || { cat $(CHECKS)/power/$$run.log; exit 1; }; \
 	  grep -q '^BENCH PASS' $(CHECKS)/power/$$run.log || { echo "the $$run run did not pass"; exit 1; }; \
 	  set -- $$(sed -n "s/^FIGURE $${window}_start_ns //p; s/^FIGURE $${window}_end_ns //p" $(CHECKS)/power/$$run.log); \
@@ -503,37 +591,95 @@ signoff-idle-power:
 	  IDLE_VCD=$(CHECKS)/power/idle.vcd LIMIT_PCT=$(IDLE_POWER_PCT) OUT=$(CHECKS)/power \
 	  $(TIMER) signoff/scripts/idle_power.tcl 2>&1 | tee $(CHECKS)/power/session.log
 
-# a pattern through every scan chain of both levels in mode shift, on the netlists with the kit's cell models
+# Each scan chain's flip-flops by the clock port that their clock pin is traced back to, from the netlists.
+# A chain that mixes clk and reg_clk fails, and so does a chain that differs from the chain lists.
+CHAIN_CLOCKS = python3 signoff/scripts/chain_clocks.py --top eqc_top --partition eqc_aperture \
+  --partition-netlist $(CHECK_PARTITION).v --lef $(CHECK_LEFS) --top-chains $(CHECK_TOP_CHAINS) \
+  --partition-chains $(APERTURE_RESULTS)/scan_chains.txt
+
+.PHONY: signoff-chain-clocks
+signoff-chain-clocks:
+	mkdir -p $(CHECKS)/scan
+	$(CHAIN_CLOCKS) --top-netlist $(CHECK_TOP).v --output $(CHECKS)/scan/chain_clocks.txt
+
+# a copy of the top's netlist, file $(1), in which the first flip-flop of the first clk chain takes the clock
+# of the first flip-flop of the reg_clk chain
+define mixed_clock_netlist
+first_on() { awk -v clock=$$1 '$$1 == "chain" { take = ($$3 == clock) } take && /^ / { gsub(/\\/, ""); print $$1; exit }' \
+  $(CHECK_TOP_CHAINS); }; \
+moved=$$(first_on clk) && donor=$$(first_on reg_clk) && test -n "$$moved" && test -n "$$donor" && \
+awk -v moved="$$moved" -v donor="$$donor" ' \
+  NR == FNR { if (index($$0, "\\" donor " ") && match($$0, /\.CLK\([^)]*\)/)) clock = substr($$0, RSTART, RLENGTH); next } \
+  clock != "" && index($$0, "\\" moved " ") { changed += sub(/\.CLK\([^)]*\)/, clock) } \
+  { print } \
+  END { exit changed != 1 }' $(CHECK_TOP).v $(CHECK_TOP).v > $(1)
+endef
+
+# the listing must refuse a clk chain that holds a reg_clk flip-flop
+.PHONY: signoff-chain-clocks-fails
+signoff-chain-clocks-fails:
+	mkdir -p $(CHECKS)/scan
+	$(call mixed_clock_netlist,$(CHECKS)/scan/mixed_clocks.v)
+	! $(CHAIN_CLOCKS) --top-netlist $(CHECKS)/scan/mixed_clocks.v --output $(CHECKS)/scan/mixed_clocks.txt \
+	  > $(CHECKS)/scan/mixed_clocks.log
+	grep -E '^chain clocks: chain [0-9]+ mixes clocks \(clk [0-9]+, reg_clk 1\)' $(CHECKS)/scan/mixed_clocks.log
+
+# A pattern through every scan chain of both levels in mode shift, on the netlists with the kit's cell models.
+# Each chain is shifted on its own clock alone, in one run for each clock of the chain lists, so a flip-flop of
+# the other clock holds its value and stops the pattern.
 SCAN_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-SCAN_CHAIN_LISTS = --top-chains $(TOP_RESULTS)/scan_chains.txt --partition-chains $(APERTURE_RESULTS)/scan_chains.txt \
-  --partitions 8
+SCAN_CHAIN_LISTS = --top-chains $(CHECK_TOP_CHAINS) --partition-chains $(APERTURE_RESULTS)/scan_chains.txt --partitions 8
+SCAN_TOP_NETLIST = $(CHECK_TOP).v
+SCAN_OUT = $(CHECKS)/scan
+SCAN_MODELS = $(addprefix $(CHECK_SOURCES)/rtl/models/,fakeregfile_32x46.sv fakeregfile_128x64.sv)
 
 .PHONY: signoff-scan-shift
-signoff-scan-shift:
-	for file in $(CHECK_TOP).v $(CHECK_PARTITION).v; do test -r $$file || { echo "scan shift: cannot read $$file"; exit 1; }; done
-	mkdir -p $(CHECKS)/scan
-	python3 signoff/scripts/cell_models.py --output $(CHECKS)/scan/cells.v $(SCAN_CELL_MODELS)
-	cycles=$$(python3 signoff/scripts/scan_shift.py --log /dev/null $(SCAN_CHAIN_LISTS) --cycles) && \
-	  $(GATE_SIM) $(CHECKS)/scan/cells.v rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_128x64.sv \
-	    $(CHECK_PARTITION).v $(CHECK_TOP).v tests/scan_shift_tb.sv --top scan_shift_tb +cycles=$$cycles \
-	    > $(CHECKS)/scan/shift.log 2>&1 || { tail -20 $(CHECKS)/scan/shift.log; exit 1; }
-	python3 signoff/scripts/scan_shift.py --log $(CHECKS)/scan/shift.log $(SCAN_CHAIN_LISTS)
+signoff-scan-shift: $(CHECK_SOURCE_TARGET)
+	for file in $(SCAN_TOP_NETLIST) $(CHECK_PARTITION).v; do test -r $$file || { echo "scan shift: cannot read $$file"; exit 1; }; done
+	mkdir -p $(SCAN_OUT)
+	python3 signoff/scripts/cell_models.py --output $(SCAN_OUT)/cells.v $(SCAN_CELL_MODELS)
+	clocks=$$(python3 signoff/scripts/scan_shift.py --log /dev/null $(SCAN_CHAIN_LISTS) --clocks) || { echo "$$clocks"; exit 1; }; \
+	failed=0; \
+	for clock in $$clocks; do \
+	  cycles=$$(python3 signoff/scripts/scan_shift.py --log /dev/null $(SCAN_CHAIN_LISTS) --clock $$clock --cycles) && \
+	  $(GATE_SIM) $(SCAN_OUT)/cells.v $(SCAN_MODELS) $(CHECK_PARTITION).v $(SCAN_TOP_NETLIST) tests/scan_shift_tb.sv \
+	    --top scan_shift_tb +cycles=$$cycles +clock=$$clock > $(SCAN_OUT)/shift_$$clock.log 2>&1 || \
+	    { tail -20 $(SCAN_OUT)/shift_$$clock.log; exit 1; }; \
+	  python3 signoff/scripts/scan_shift.py --log $(SCAN_OUT)/shift_$$clock.log $(SCAN_CHAIN_LISTS) --clock $$clock || \
+	    failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# the shift must refuse a clk chain that holds a reg_clk flip-flop, and still pass the reg_clk chain
+.PHONY: signoff-scan-shift-fails
+signoff-scan-shift-fails:
+	mkdir -p $(CHECKS)/mixed_shift
+	$(call mixed_clock_netlist,$(CHECKS)/mixed_shift/top.v)
+	! $(MAKE) --no-print-directory signoff-scan-shift SCAN_TOP_NETLIST=$(CHECKS)/mixed_shift/top.v \
+	  SCAN_OUT=$(CHECKS)/mixed_shift > $(CHECKS)/mixed_shift/check.log 2>&1
+	grep -E '^scan shift: chain [0-9]+: the pattern never comes out whole' $(CHECKS)/mixed_shift/check.log
+	grep -E '^scan shift: FAIL, [0-9]+ chains on clk$$' $(CHECKS)/mixed_shift/check.log
+	grep -E '^scan shift: pass, [0-9]+ chains? on reg_clk$$' $(CHECKS)/mixed_shift/check.log
 
 # four-state reset run: no control output unknown after reset
 .PHONY: signoff-xcheck
-signoff-xcheck:
-	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' tests/xcheck.sh
+signoff-xcheck: $(CHECK_SOURCE_TARGET)
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SOURCES=$(CHECK_SOURCES) tests/xcheck.sh
 
-# every project check runs, and the last line counts them
-SIGNOFF_SCRIPTS := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-partition-floorplan \
-  signoff-threshold-mix signoff-idle-power signoff-scan-shift signoff-xcheck
+# every project check runs, and the last line counts them; revision 2 also compares its legs with release 1.0
+SIGNOFF_SCRIPTS_base := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-partition-floorplan \
+  signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift signoff-xcheck
+SIGNOFF_SCRIPTS_e1 := signoff-flat-timing signoff-leg-table signoff-leg-changes signoff-clock-skew \
+  signoff-partition-floorplan signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift \
+  signoff-xcheck
 
 .PHONY: signoff-scripts
 signoff-scripts:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_SCRIPTS); do \
+	@echo "project checks of the top's layout $(CHECK_VARIANT), into $(CHECKS)"; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_SCRIPTS_$(CHECK_VARIANT)); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
@@ -541,13 +687,25 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sign-off of every level from the sources: the partition first, since the top's levels check
-# needs its passing run on the same GDS
+# Sign-off of every level from the sources, release 1.0 and then change E1 on its routed top: the partition
+# first, since each top's levels check needs its passing run on the same GDS. Every run and both sets of
+# project checks go ahead after a failure, and the last line counts them.
+SIGNOFF_LEVELS := eqc_aperture:$(NUM_CORES) eqc_top:8 eqc_top_e1:8
+
 .PHONY: signoff
-signoff: aperture-gds aperture-views top-gds
-	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --out build/signoff/eqc_aperture
-	signoff run signoff/eqc_top.toml -j 8 --out build/signoff/eqc_top
-	$(MAKE) --no-print-directory signoff-scripts
+signoff: aperture-gds aperture-views top-gds e1-finish e1-gds
+	@passed=0; failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  name=$${level%:*}; \
+	  if signoff run signoff/$$name.toml -j $${level#*:} --out build/signoff/$$name; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== sign-off of $$name FAILED"; fi; \
+	done; \
+	for variant in base e1; do \
+	  if $(MAKE) --no-print-directory signoff-scripts CHECK_VARIANT=$$variant; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== project checks of $$variant FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The top's views are written like the partition's, in mode func, each with the partition's view of its corner.
 # They are redone whenever the database or the partition's views change.
@@ -575,17 +733,47 @@ $(TOP)/modes.done: $(TOP)/modes.stamp
 top-handoff-views: $(TOP)/handoff_views.done
 top-mode-sdc: $(TOP)/modes.done
 
-# Every view of both levels, from the databases that sign-off reads. HANDOFF_RUN names the run that made
-# the layouts.
+# the same views of revision 2, from the ECO's database in flow variant e1
+$(TOP)/e1_handoff_views.stamp: e1-finish FORCE
+	$(call stamp,$@,$(E1_RESULTS)/6_final.odb $(E1_RESULTS)/6_final.spef $(TOP)/views.stamp constraints/eqc_top.sdc \
+	  flow/scripts/block_views.tcl)
+
+$(TOP)/e1_handoff_views.done: $(TOP)/e1_handoff_views.stamp
+	sed '/set_driving_cell/d' constraints/eqc_top.sdc > $(E1_RESULTS)/eqc_top_views.sdc
+	for corner in slow fast; do \
+	  SIGNOFF_MODE=func $(call flow,top) FLOW_VARIANT=e1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEW_SDC=$(CURDIR)/$(E1_RESULTS)/eqc_top_views.sdc || exit 1; \
+	done
+	touch $@
+
+$(TOP)/e1_modes.stamp: e1-finish FORCE
+	$(call stamp,$@,$(E1_RESULTS)/6_final.odb $(E1_RESULTS)/6_final.spef $(TOP)/views.stamp constraints/eqc_top.sdc \
+	  flow/scripts/mode_constraints.tcl)
+
+$(TOP)/e1_modes.done: $(TOP)/e1_modes.stamp
+	$(call mode_constraints,top,constraints/eqc_top.sdc,FLOW_VARIANT=e1)
+	touch $@
+
+.PHONY: e1-handoff-views e1-mode-sdc
+e1-handoff-views: $(TOP)/e1_handoff_views.done
+e1-mode-sdc: $(TOP)/e1_modes.done
+
+# Every view of both levels, from the databases that sign-off reads, with revision 2 of the top (change E1)
+# beside release 1.0 under the name eqc_top_r2. HANDOFF_RUN names the run that made the layouts, and
+# HANDOFF_E1_RUN the run of the ECO.
 HANDOFF := build/handoff
 HANDOFF_RUN ?= unrecorded
+HANDOFF_E1_RUN ?= unrecorded
+HANDOFF_E1_VIEWS := .lef _slow.lib _fast.lib _func.sdc _shift.sdc
 HANDOFF_FILES := eqc_top.gds eqc_aperture.gds eqc_top.lef eqc_aperture.lef eqc_top_slow.lib eqc_top_fast.lib \
   eqc_aperture_slow.lib eqc_aperture_typical.lib eqc_aperture_fast.lib eqc_top.v eqc_aperture.v eqc_top.spef \
-  eqc_aperture.spef eqc_top_func.sdc eqc_top_shift.sdc eqc_aperture_func.sdc eqc_aperture_shift.sdc
+  eqc_aperture.spef eqc_top_func.sdc eqc_top_shift.sdc eqc_aperture_func.sdc eqc_aperture_shift.sdc \
+  eqc_top_r2.gds eqc_top_r2.v eqc_top_r2.spef $(HANDOFF_E1_VIEWS:%=eqc_top_r2%)
 HANDOFF_RULE := ========================== ============ ================================================================
 
 .PHONY: handoff handoff-manifest
-handoff: aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc top-mode-sdc
+handoff: aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc top-mode-sdc e1-finish e1-gds \
+  e1-handoff-views e1-mode-sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eqc_top.gds
@@ -597,6 +785,10 @@ handoff: aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc
 	cp $(APERTURE_RESULTS)/6_final.v $(HANDOFF)/eqc_aperture.v
 	cp $(APERTURE_RESULTS)/6_final.spef $(HANDOFF)/eqc_aperture.spef
 	cp $(TOP_PARTITION_FILES) $(addprefix $(APERTURE_RESULTS)/,eqc_aperture_func.sdc eqc_aperture_shift.sdc) $(HANDOFF)
+	cp $(E1_RESULTS)/6_final.gds $(HANDOFF)/eqc_top_r2.gds
+	cp $(E1_RESULTS)/6_final.v $(HANDOFF)/eqc_top_r2.v
+	cp $(E1_RESULTS)/6_final.spef $(HANDOFF)/eqc_top_r2.spef
+	for view in $(HANDOFF_E1_VIEWS); do cp $(E1_RESULTS)/eqc_top$$view $(HANDOFF)/eqc_top_r2$$view || exit 1; done
 	$(MAKE) --no-print-directory handoff-manifest
 
 handoff-manifest:
@@ -608,6 +800,7 @@ handoff-manifest:
 	  echo; \
 	  echo "Sources: commit $$commit$${changes:+, with uncommitted changes}"; \
 	  echo "Layout: run $(HANDOFF_RUN)"; \
+	  echo "Revision 2 (change E1, files eqc_top_r2): run $(HANDOFF_E1_RUN), on the top of release 1.0"; \
 	  echo; \
 	  echo "$(HANDOFF_RULE)"; \
 	  printf '%-26s %12s %s\n' file bytes sha256; \

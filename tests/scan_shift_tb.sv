@@ -3,7 +3,8 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // shift clock, 100 MHz on both clocks
+  // Shift at 100 MHz on one clock a run. A flip-flop on the other clock holds its value, so a chain
+  // that mixes the two never passes its pattern.
   localparam real PERIOD = 10.0;
   localparam int CHAINS = 40;
 
@@ -65,6 +66,7 @@ module scan_shift_tb;
   // Each chain gets its own pseudo-random stream. The bench prints what went in and what came out,
   // one character a cycle, and the checker finds the length and the inversion of every chain.
   int cycles;
+  string pulsed;
   logic [31:0] state [CHAINS];
   string driven [CHAINS];
   string seen [CHAINS];
@@ -73,6 +75,13 @@ module scan_shift_tb;
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "+cycles must give the number of shift cycles");
     end
+    if (!$value$plusargs("clock=%s", pulsed)) begin
+      $fatal(1, "+clock must name the clock to pulse");
+    end
+    if (pulsed != "clk" && pulsed != "reg_clk") begin
+      $fatal(1, "+clock=%s names neither clk nor reg_clk", pulsed);
+    end
+    $display("SHIFT CLOCK %s", pulsed);
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h1234_5679 ^ (32'h9e37_79b9 * (chain + 1));
       driven[chain] = "";
@@ -89,8 +98,11 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain] = {seen[chain], $sformatf("%b", scan_out[chain])};
       end
-      clk = 1'b1;
-      reg_clk = 1'b1;
+      if (pulsed == "clk") begin
+        clk = 1'b1;
+      end else begin
+        reg_clk = 1'b1;
+      end
       #(PERIOD / 2.0);
       clk = 1'b0;
       reg_clk = 1'b0;

@@ -7,11 +7,15 @@ simulator=${FOUR_STATE_SIM:?"FOUR_STATE_SIM must name the four-state simulator c
 work=$(mktemp -d "${TMPDIR:-/tmp}/xcheck.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
+# SOURCES names a patched copy of the sources, such as build/eco/src
+sources=${SOURCES:-.}
+test -r "$sources/tb/eqc_xcheck_tb.sv" || { echo "xcheck: cannot run: $sources/tb/eqc_xcheck_tb.sv is missing"; exit 1; }
+
 # packages first, then the design, the memory and clock gate models and the bench
-ls rtl/*_pkg.sv > "$work/files.f"
-ls rtl/*.sv | grep -v '_pkg\.sv$' >> "$work/files.f"
-ls rtl/models/*.sv >> "$work/files.f"
-echo tb/eqc_xcheck_tb.sv >> "$work/files.f"
+ls "$sources"/rtl/*_pkg.sv > "$work/files.f"
+ls "$sources"/rtl/*.sv | grep -v '_pkg\.sv$' >> "$work/files.f"
+ls "$sources"/rtl/models/*.sv >> "$work/files.f"
+echo "$sources/tb/eqc_xcheck_tb.sv" >> "$work/files.f"
 
 status=0
 $simulator -f "$work/files.f" --top eqc_xcheck_tb > "$work/xcheck.log" 2>&1 || status=$?

@@ -9,15 +9,15 @@ INVERT = str.maketrans("01", "10")
 
 
 def chain_lengths(path):
-    lengths = {}
+    chains = {}
     with open(path) as handle:
         for line in handle:
             found = re.match(r"^chain\s+(\d+)\s+(\S+)\s+(\d+)", line)
             if found:
-                lengths[int(found.group(1))] = int(found.group(3))
-    if not lengths:
+                chains[int(found.group(1))] = (found.group(2), int(found.group(3)))
+    if not chains:
         raise OSError(f"{path} lists no chain")
-    return lengths
+    return chains
 
 
 def main():
@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--top-chains", required=True)
     parser.add_argument("--partition-chains", required=True)
     parser.add_argument("--partitions", type=int, required=True)
+    parser.add_argument("--clock", help="judge only the chains listed on this clock, the one pulsed in the run")
+    parser.add_argument("--clocks", action="store_true", help="print the clocks of the chains, and stop")
     parser.add_argument("--cycles", action="store_true", help="print the shift cycles needed, and stop")
     arguments = parser.parse_args()
 
@@ -37,31 +39,47 @@ def main():
         return 1
 
     # chains 4A to 4A + 3 run through partition A, the rest through the top alone
-    expected = {}
+    listed = {}
     for copy in range(arguments.partitions):
-        for chain, length in partition.items():
-            expected[copy * len(partition) + chain] = length
-    expected.update(top)
+        for chain, entry in partition.items():
+            listed[copy * len(partition) + chain] = entry
+    listed.update(top)
+    if arguments.clocks:
+        print(" ".join(sorted({clock for clock, _ in listed.values()})))
+        return 0
+    expected = {chain: length for chain, (clock, length) in listed.items()
+                if arguments.clock is None or clock == arguments.clock}
+    if not expected:
+        print(f"scan shift: cannot run: no chain is listed on {arguments.clock}")
+        return 1
     if arguments.cycles:
         print(max(expected.values()) + 2 * LEAST_MATCH)
         return 0
 
     streams = {}
+    pulsed = None
     try:
         with open(arguments.log) as handle:
             for line in handle:
                 found = re.match(r"^SHIFT (\d+) (in|out) ([01xzXZ]+)\s*$", line)
                 if found:
                     streams.setdefault(int(found.group(1)), {})[found.group(2)] = found.group(3).lower()
+                found = re.match(r"^SHIFT CLOCK (\S+)\s*$", line)
+                if found:
+                    pulsed = found.group(1)
     except OSError as error:
         print(f"scan shift: cannot run: {error}")
         return 1
     if not streams:
         print(f"scan shift: cannot run: {arguments.log} holds no shift streams")
         return 1
+    if arguments.clock is not None and pulsed != arguments.clock:
+        print(f"scan shift: cannot run: {arguments.log} is a run on {pulsed or 'no named clock'}, not {arguments.clock}")
+        return 1
 
+    # a chain of another clock is judged in that clock's own run
     problems = []
-    for chain in sorted(set(expected) | set(streams)):
+    for chain in sorted(set(expected) | (set(streams) - set(listed))):
         stream = streams.get(chain, {})
         if "in" not in stream or "out" not in stream:
             problems.append(f"chain {chain} was not shifted")
@@ -95,7 +113,10 @@ def main():
 
     for problem in problems:
         print(f"scan shift: {problem}")
-    print(f"scan shift: {'FAIL' if problems else 'pass'}, {len(streams)} chains")
+    judged = f"{len(expected)} chain{'s' if len(expected) != 1 else ''}"
+    if arguments.clock:
+        judged += f" on {arguments.clock}"
+    print(f"scan shift: {'FAIL' if problems else 'pass'}, {judged}")
     return 1 if problems else 0
 
 

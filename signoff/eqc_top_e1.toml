@@ -102,16 +102,16 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so during shift the resets are plain inputs held inactive"
 
-# Size of the ECO, from its patch (runs/e1.rst): 352 new cells (278 gates, 57 flip-flops and 17 port
-# buffers) and 823 nets whose pins change. The goals leave a quarter more for the repairs' buffers and
-# the router's rip-up of neighbours, and no released cell may move or change size.
+# Size of the ECO, from its patch (runs/e1.rst): 378 new cells (299 gates, 57 flip-flops, 17 port
+# buffers and 5 leaf buffers) and 881 nets whose pins change. The goals leave a quarter more for the
+# repairs' buffers and the router's rip-up of neighbours, and no released cell may move or change size.
 [[goal]]
 figure = "cells_added"
-max = 440.0
+max = 470.0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1030.0
+max = 1100.0
 
 [[goal]]
 figure = "cells_moved"
@@ -125,8 +125,9 @@ max = 0.0
 [frozen]
 start = "build/top/results/asap7/eqc_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# except list written by flow/eco/frozen_except.py from the ECO's eco_changes.txt
 except = [
-  # the ECO's new flip-flops, which join the clock tree's leaf nets (E1-1)
+  # the new flip-flops and their leaf buffers, which join the clock tree (E1-1)
   "u_reg_port.access_wdata[15]$_DFF_P_", "u_reg_port.access_wdata[16]$_DFF_P_",
   "u_reg_port.access_wdata[17]$_DFF_P_", "u_reg_port.access_wdata[18]$_DFF_P_",
   "u_reg_port.access_wdata[19]$_DFF_P_", "u_reg_port.access_wdata[20]$_DFF_P_",
@@ -154,19 +155,23 @@ except = [
   "u_regs.train_exit[6]$_SDFFE_PP0P_", "u_regs.train_exit[7]$_SDFFE_PP0P_",
   "u_regs.train_exit[8]$_SDFFE_PP0P_", "u_regs.train_exit[9]$_SDFFE_PP0P_",
   "u_slicer.error_train$_SDFF_PP0_", "u_slicer.square_train$_SDFF_PP0_", "u_slicer.trained$_SDFFE_PP1P_",
-  "u_slicer.window_close$_SDFF_PP0_", "u_slicer.window_eligible$_SDFFE_PP0P_",
-  # the released gates of the changed registers' old input cones, which the patch left without a load
-  "_062602_", "_072076_", "_072080_", "_072087_", "_072094_", "_072096_", "_072098_", "_062608_", "_072102_",
-  "_072104_", "_072106_", "_072109_", "_072111_", "_072113_", "_072115_", "_072117_", "_072119_", "_072121_",
-  "_072123_", "_062620_", "_062625_", "_062630_", "_062635_", "_062640_", "_072454_", "_072069_", "_063818_",
-  "_062601_", "_072075_", "_072079_", "_072086_", "_072093_", "_072095_", "_072097_", "_062607_", "_072101_",
-  "_072103_", "_072105_", "_072108_", "_072110_", "_072112_", "_072114_", "_072116_", "_072118_", "_072120_",
-  "_072122_", "_062619_", "_062624_", "_062629_", "_062634_", "_062639_", "rebuffer5142", "_072065_",
-  "_072068_", "rebuffer5143", "_062600_", "_072074_", "_072078_", "_072085_", "_063580_", "_063581_",
+  "u_slicer.window_close$_SDFF_PP0_", "u_slicer.window_eligible$_SDFFE_PP0P_", "clkbuf_eco_0",
+  "clkbuf_eco_1", "clkbuf_eco_2", "clkbuf_eco_3", "clkbuf_eco_4",
+  # the released gates of the changed registers' old input cones, left without a load
+  "_062602_", "_072073_", "_072076_", "_072080_", "_072083_", "_072087_", "_072090_", "_072092_", "_072094_",
+  "_072096_", "_072098_", "_062608_", "_072100_", "_072102_", "_072104_", "_072106_", "_072109_", "_072111_",
+  "_072113_", "_072115_", "_072117_", "_072119_", "_062614_", "_072121_", "_072123_", "_062620_", "_062625_",
+  "_062630_", "_062635_", "_062640_", "_072454_", "_072069_", "_063818_", "_062601_", "rebuffer1883",
+  "rebuffer5144", "_072072_", "_072075_", "_072079_", "_072082_", "_072086_", "_072089_", "_072091_",
+  "_072093_", "_072095_", "_072097_", "_062607_", "_072099_", "_072101_", "_072103_", "_072105_", "_072108_",
+  "_072110_", "_072112_", "_072114_", "_072116_", "_072118_", "_062613_", "_072120_", "_072122_", "_062619_",
+  "_062624_", "_062629_", "_062634_", "_062639_", "rebuffer5142", "_072065_", "_072068_", "rebuffer5143",
+  "_062600_", "_072071_", "_072074_", "_072078_", "_072081_", "_072085_", "_072088_", "_063580_", "_063581_",
   "_063582_", "_062606_", "_062605_", "_063583_", "_063584_", "_072107_", "_063585_", "_063586_", "_063587_",
-  "_063588_", "_063589_", "_062618_", "_062623_", "_062628_", "_062633_", "_062638_", "_062641_", "_072064_",
-  "_072067_", "_062598_", "_062599_", "_062597_", "_062595_", "_072077_", "_072084_", "_062604_", "_062603_",
-  "_062617_", "_062621_", "_062622_", "_062626_", "_062627_", "_062631_", "_062632_", "_062636_", "_062637_",
-  "_072066_"
+  "_063588_", "_062612_", "_063589_", "_062618_", "_062623_", "_062628_", "_062633_", "_062638_", "_062641_",
+  "_072064_", "_072067_", "_062598_", "_062599_", "_062597_", "_062595_", "_072070_", "_072077_", "_072084_",
+  "_062604_", "_062603_", "rebuffer1346", "_062611_", "_062617_", "_062621_", "_062622_", "_062626_",
+  "_062627_", "_062631_", "_062632_", "_062636_", "_062637_", "rebuffer1887", "_072066_"
 ]
-reason = "Change E1 adds 57 flip-flops (the new register TRAIN_EXIT, the 17 register-port input flip-flops of reg_wdata[31:15], the delay count and the slicer's eligibility flags), each clocked from the leaf net of the nearest released flip-flop on its own clock, so the clock tree gains these sinks and nothing else. It replaces the input cones of CTRL.TRAIN and the 32 read-data flip-flops, and the 98 released gates that fed only the old cones are removed. The lists are those that flow/eco/e1.tcl writes to eco_changes.txt in the ECO's results."
+# end of the written except list
+reason = "Change E1 adds 57 flip-flops (the new register TRAIN_EXIT, the 17 register-port input flip-flops of reg_wdata[31:15], the delay count and the slicer's eligibility flags) and, for them, five leaf buffers driven from the nets that drive the leaf buffers of their nearest released neighbours on the same clock; the clock tree gains these cells and sinks and nothing else. It replaces the input cones of CTRL.TRAIN and the 32 read-data flip-flops, and the released gates that fed only the old cones are removed. The lists are those that flow/eco/e1.tcl writes to eco_changes.txt in the ECO's results."

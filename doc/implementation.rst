@@ -869,6 +869,134 @@ Top flow
      - pictures of the placed and the routed top; the sign-off command's early run on the placed
        DEF
 
+Revision 2 as an ECO
+--------------------
+
+Revision 2 (the automatic end of training, specified under Automatic end of training in
+``doc/specification.rst``) is made as an ECO on the routed top of release 1.0. The partition,
+its views, the top's ports, pins, outline, floorplan and clock tree stay as released, and
+``rtl/`` and the flow scripts are not edited, so ``make`` still builds release 1.0 bit for bit.
+The changes to the RTL, the model and the testbench are patches in ``eco/``, which
+``make eco-sources`` applies to a copy in ``build/eco/src``. The ECO's results stand in flow
+variant ``e1`` of the top (``build/top/results/asap7/eqc_top/e1``), beside the released ones.
+
+.. list-table:: ECO stages (``eco/e1.mk``)
+   :header-rows: 1
+
+   * - stage
+     - target
+     - what it does
+   * - sources
+     - ``eco-sources``
+     - copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` and applies ``eco/*.patch``
+   * - synthesis
+     - ``e1-synth``
+     - the top's synthesis script on the patched copy, in variant ``e1``
+   * - patch
+     - ``e1-patch``
+     - ``flow/eco/cones.py``: the changed registers and their new input cones
+   * - ECO
+     - ``e1-route``
+     - ``flow/eco/e1.tcl`` on release 1.0's ``6_final.odb``: the patch, placement, clocks, scan,
+       repairs and incremental routing, written as the variant's ``5_route.odb``
+   * - finish
+     - ``e1-finish``, ``e1-gds``
+     - the flow's own fill, final report, extraction and stream, with the partitions merged in
+
+Patch
+~~~~~
+
+Synthesis sizes, buffers and restructures unchanged logic differently from one run to the next,
+so the released and the new netlists cannot be compared gate by gate. ``flow/eco/cones.py``
+gives every register output, input port and macro pin the same 16,384 random bits in both
+netlists, evaluates every register input, macro input and output port from them with the
+cells' Liberty functions, and takes as changed every register whose input differs, or whose
+cone in the new netlist reaches a new register. Any other endpoint that differs stops the stage.
+The copied cones stop at released nets that carry the same function in the layout's own netlist
+(the reset, address decoders), so shared logic is not built twice. In run e1d these functions
+were taken from the released synthesis netlist, and the equivalence check found six read-data
+bits wrong: the layout's repairs had rebuilt logic under some of those nets' names. Selection by random
+values is not a proof; the sign-off command's equivalence check of the ECO's netlist against
+the new synthesized netlist is.
+
+.. list-table:: The patch (run e1f)
+   :header-rows: 1
+
+   * - item
+     - count
+   * - registers changed
+     - 90: 57 new (``TRAIN_EXIT``, ``reg_wdata[31:15]``'s input flip-flops, the delay count, the
+       slicer's eligibility flags), ``CTRL.TRAIN`` and the 32 read-data flip-flops
+   * - gates copied
+     - 299
+   * - starting nets
+     - 282: 68 released nets of the same function, 17 ports, the rest register outputs
+   * - released gates left without a load and removed
+     - 120
+
+The first synthesis of the comparison ``ERROR_POWER < TRAIN_EXIT`` was a ripple of 20 gates,
+which missed the cycle by 17 ps at placement. The patched RTL writes it from 4-bit groups, each
+deciding when all groups above it are equal.
+
+Layout
+~~~~~~
+
+Every released cell is locked where it stands and held at its size for the whole stage. Each
+new cell starts at the mean of the cells and pins it connects to, repeated 30 times so that
+strings of new cells settle between their ends, and only the new cells are then legalized. The
+area round the register bank is full (85% of the core is taken), so 197 new cells were placed
+up to 12.8 um from their start. Repairs legalize their own cells, and in run e1c they shifted
+19 released neighbours that were locked only around the legalization; the lock now holds
+throughout.
+
+* **Clocks:** the new flip-flops get five leaf buffers of their own. Each new flip-flop finds the
+  nearest released flip-flop whose clock cone is the same in the new netlist; those that share
+  the net that drives that neighbour's leaf buffer get one new buffer, a copy of the leaf buffer,
+  driven from that net (two on ``reg_clk`` with 10 and 7 flip-flops, three on ``clk`` with 17,
+  22 and 1). Hung on released leaf nets instead, 20 new sinks on one leaf took 6.7 ps from the
+  error legs that it also clocks (run e1d), and two sinks a leaf moved the hold of released paths
+  that the ECO may not repair by 2 ps (run e1e).
+* **Scan:** each new flip-flop is a scan flip-flop and goes into the chain of its own clock, just
+  ahead of the nearest flip-flop there, whose scan input it takes over (E1-1). The 17
+  ``reg_clk`` flip-flops join chain 39, the 40 ``clk`` flip-flops chains 34 to 38. The ECO writes
+  the chains' clocks and lengths to ``scan_chains.txt`` of variant ``e1``.
+* **Ports:** ``reg_wdata[31:15]`` had no load in release 1.0. Each now drives a buffer
+  (``BUFx4_ASAP7_75t_R``) that later repairs leave alone, as every other input has since run t11
+  (E1-2).
+* **Repairs:** slew, capacitance, setup and hold are repaired only on the nets that the patch
+  made or changed and on the new cells. A first round runs on placement estimates, a second on
+  the global routes with 15 ps of setup in hand, since the placement estimates had been 27 ps
+  better than the routed layout on the read multiplexer (run e1a). Hold is repaired at both
+  corners with the flow's 10 ps margin, before the incremental route.
+* **Routing:** every net on a new cell or a changed register, and every net that lost a pin,
+  loses its wires and is routed again over the released routing, globally and then in detail
+  (881 nets). The router also moves sound wires of released nets to make way, 230 in run e1f, and
+  among them are wires of eight legs (listed in ``signoff/pending``).
+
+.. list-table:: Scan chains of the top
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - release 1.0
+     - revision 2
+   * - 32, 33
+     - ``clk``
+     - 1,339 each
+     - 1,339 each
+   * - 34, 35, 36, 37
+     - ``clk``
+     - 1,339 each
+     - 1,340, 1,340, 1,341, 1,340
+   * - 38
+     - ``clk``
+     - 1,340
+     - 1,375
+   * - 39
+     - ``reg_clk``
+     - 63
+     - 80
+
 Flow
 ----
 

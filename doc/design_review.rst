@@ -219,3 +219,68 @@ sign-off configuration, the run records and the layout picture.
      - A picture of the routed partition with its clock tree, and the top's picture with each
        partition's memories drawn in.
      - ``make aperture-routed-picture``, ``make top-routed-picture``
+
+Revision 2
+----------
+
+Change E1 (the automatic end of training, made as an ECO on release 1.0's routed top) was
+reviewed against the requirements, the plan and the released interface before any design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - The 17 new ``reg_wdata`` input flip-flops are on ``reg_clk`` at the east end, beside core
+       chains 32 to 38. Put on a ``clk`` chain, a ``reg_clk`` flip-flop launches about 126 ps
+       before the ``clk`` flip-flop after it captures at the fast corner (68 against 194 ps of
+       arrival), so the chain loses a bit in shift. The false path between the clocks, the
+       crossings check (no scan paths) and a zero-delay shift run all pass it.
+     - serious
+     - Each new flip-flop goes on the nearest chain of its own clock (``flow/eco/e1.tcl``), and
+       every chain's clock is recorded with its length in ``scan_chains.txt``: the 17
+       ``reg_clk`` flip-flops on chain 39, the 40 ``clk`` flip-flops on chains 34 to 38.
+     - ``make signoff-chain-clocks CHECK_VARIANT=e1`` (each chain's flip-flops by clock, none
+       mixed) and ``signoff-scan-shift`` (one run for each clock, with only that clock pulsed),
+       each seen to fail on a netlist with one flip-flop moved to ``reg_clk``; sign-off hold at
+       the fast corner in mode ``shift`` on ``eqc_top_e1``
+   * - E1-2
+     - ``reg_wdata[31:15]`` are unloaded in release 1.0, so no port buffer was kept on them. The
+       copied cone joins each port straight to a flip-flop's D pin, which fails the electrical
+       check as in run t10, and the ECO's steps held no hold repair for these paths.
+     - serious
+     - A buffer that later repairs leave alone on each of the 17 inputs, and hold repair at both
+       corners on the patch's paths before the incremental route.
+     - sign-off ``electrical`` and ``slack`` (hold at the fast corner in modes ``func`` and
+       ``shift``) on ``eqc_top_e1``
+   * - E1-3
+     - A window's figures change at edge 162 + 32 b, four cycles before block b + 5's frame
+       launch. A comparison one to four cycles later falls where the block-boundary rule gives
+       no outcome, so the first symbol sliced against decisions could not be derived, and
+       "judged at the close" disagreed with "the value held in the comparison cycle".
+     - serious
+     - The comparison is made N = 8 cycles after the close, on the values held in its own cycle,
+       and the clear applies from block b + 6, first symbol 16 (b + 6) (specification, Automatic
+       end of training). The documents' own rule allows 5 ≤ N ≤ 31.
+     - ``+test=registers,train_exit``: the first decision-sliced symbol against the model; a
+       ``CTRL`` write in the comparison cycle and the cycle before; a ``TRAIN_EXIT`` write in the
+       comparison cycle and between close and comparison; ``make e1-bench-fails`` (N = 7, N = 9,
+       a late clear and a comparison by ``<=`` each fail)
+   * - E1-4
+     - ``eqc_top.toml`` allows ``reg_wdata[31:15]`` as unread inputs. Carried into the ECO's
+       configuration, the allowance matches no finding and its reason becomes false.
+     - minor
+     - Left out of ``signoff/eqc_top_e1.toml`` and kept in ``signoff/eqc_top.toml``.
+     - sign-off ``structure`` on ``eqc_top_e1``
+   * - E1-5
+     - The units touched left out ``eqc_top``, where the eligible flag and the close strobe are
+       wired from the slicer to the register bank.
+     - minor
+     - ``eqc_top`` is among the units touched (wiring only).
+     - sign-off ``equiv`` of the ECO's netlist against the resynthesized patched RTL, and ``rtl``
+       against the patched RTL, on ``eqc_top_e1``

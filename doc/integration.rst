@@ -171,6 +171,56 @@ view of their own beyond the internal power of their Liberty views. The specific
 for the 128x64 and 6.7 mW for each 32x46, and the drop analysis uses those figures. The power
 and the drop are estimates on that basis.
 
+Revision 2
+----------
+
+Revision 2 of the top adds the automatic end of training (:doc:`specification`, Automatic end of
+training). It is made as an ECO on release 1.0's routed top, described in :doc:`implementation`
+(Revision 2 as an ECO). ``make handoff`` writes its views into ``build/handoff/`` beside release
+1.0's, under the name ``eqc_top_r2``, and the manifest gets a line for revision 2 that names the
+run of the ECO (``HANDOFF_E1_RUN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``eqc_top_r2.gds``
+     - layout of revision 2's top with the eight partitions' layouts merged in
+   * - ``eqc_top_r2.lef``
+     - abstract, equal to ``eqc_top.lef``
+   * - ``eqc_top_r2_slow.lib``, ``eqc_top_r2_fast.lib``
+     - timing views at the slow and fast corners, mode ``func``
+   * - ``eqc_top_r2.v``
+     - final netlist, with the partitions as instances of ``eqc_aperture``
+   * - ``eqc_top_r2.spef``
+     - extracted parasitics of the top
+   * - ``eqc_top_r2_func.sdc``, ``eqc_top_r2_shift.sdc``
+     - constraints of each mode as the timer holds them on the final layout
+
+The partition and its views are release 1.0's and serve both revisions. The top's ports, pins,
+outline and floorplan are unchanged, so the pin order and port budgets of :doc:`pin_order` hold
+for both. Every view of both revisions names the top cell ``eqc_top``, so a chip uses one
+revision or the other.
+
+For the chip, revision 2 changes the following:
+
+* ``TRAIN_EXIT`` (0x0d) is a new register, and ``ID`` reads 0x45514302 (:doc:`interface`, Register
+  map).
+* The core can clear ``CTRL.TRAIN`` on its own when a window's error power falls below
+  ``TRAIN_EXIT`` (:doc:`specification`, Automatic end of training). With ``TRAIN_EXIT`` at its
+  reset value 0 it never does.
+* ``reg_wdata[31:15]`` are loaded, each through a port buffer, by ``reg_clk`` flip-flops. In the
+  timing views of revision 2 these pins carry setup and hold checks against ``reg_clk`` and 9 to
+  15 fF at the slow corner, where release 1.0's carry no check and about 0.04 fF. They take the
+  register port's budget of 4.0 ns like the other bits.
+* The top's chains 34 to 39 are longer: 1,340, 1,340, 1,341, 1,340, 1,375 and 80 flip-flops. Each
+  new flip-flop is on a chain of its own clock.
+
+The stations and main layers of every leg are as listed in :doc:`leg_table`. The wire and flat
+slack of eight legs differ from that table by a few um and up to 3.5 ps, and this stands as an
+open item in ``signoff/pending``.
+
 Estimates and checks not run
 ----------------------------
 

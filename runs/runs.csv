@@ -59,3 +59,11 @@ r20,2026-12-25,eqc_aperture,sign-off (pass; strap pairs at row dead ends; ir 0.5
 t10,2026-12-25,eqc_top,sign-off (fail: reg_rst_n without a port buffer; on partition r20),23.0,0,9.7,0,0,7891
 t11,2026-12-25,eqc_top,sign-off (pass; port buffer on reg_rst_n; on partition r20),44.2,0,9.7,0,0,7907
 c3,2026-12-25,both,release 1.0: clean build of 2c1fa64; make signoff and --release pass at both levels; checks 8 of 8,44.2,0,9.7,0,0,7907
+e1a,2026-12-25,eqc_top_e1,ECO routed (fail: setup -1.2 ps on the read multiplexer; one repair round),-1.2,-1.2,10.3,,,
+e1b,2026-12-25,eqc_top_e1,ECO routed (fail: frozen placement; 52 released cells resized and moved),44.2,0,10.1,0,,
+e1c,2026-12-25,eqc_top_e1,ECO routed (fail: frozen placement; 19 released cells shifted by the repairs),,,,0,,
+e1d,2026-12-25,eqc_top_e1,ECO routed (timing and frozen pass; equiv fails on 6 read-data bits; legs -6.7 ps),44.2,0,10.1,0,,
+e1e,2026-12-25,eqc_top_e1,ECO global route (new sinks spread on released leaves: released hold -2.0 ps),,,-2.0,,,
+e1f,2026-12-25,eqc_top_e1,sign-off (all checks pass but record; own leaf buffers; reuse by the layout's functions),44.1,0,10.1,0,0,7951
+e1g,2026-12-25,eqc_top_e1,ECO detailed route (fail: 97 violations with 4016 leg nets held),,,,,97,
+e1h,2026-12-25,eqc_top_e1,ECO detailed route (fail: 70 violations with 3204 leg data nets held),,,,,70,

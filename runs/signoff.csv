@@ -34,3 +34,21 @@ eqc_top,setup_slack_ns,0.044206
 eqc_top,synth_cells,45362
 eqc_top,timed_endpoints,38957
 eqc_top,wire_length_um,327382
+eqc_top_e1,bench_cycles_per_symbol,2
+eqc_top_e1,bench_idle_end_ns,8073.5
+eqc_top_e1,bench_idle_start_ns,3794.5
+eqc_top_e1,bench_steady_end_ns,13632.5
+eqc_top_e1,bench_steady_start_ns,706.5
+eqc_top_e1,cell_area_um2,7951.49
+eqc_top_e1,core_area_um2,113408
+eqc_top_e1,die_area_um2,114988
+eqc_top_e1,excepted_endpoints,1807
+eqc_top_e1,exceptions,11
+eqc_top_e1,hold_slack_ns,0.010147
+eqc_top_e1,max_delays_ns,1
+eqc_top_e1,period_ns,1
+eqc_top_e1,power_mw,401.245
+eqc_top_e1,setup_slack_ns,0.044102
+eqc_top_e1,synth_cells,45658
+eqc_top_e1,timed_endpoints,39185
+eqc_top_e1,wire_length_um,338007

@@ -91,3 +91,12 @@ e1-gds: $(ECO)/gds.done
 .PHONY: e1-frozen-except
 e1-frozen-except: $(ECO)/route.done
 	python3 flow/eco/frozen_except.py --changes $(E1_RESULTS)/eco_changes.txt --config signoff/eqc_top_e1.toml
+
+# the ECO's region of the routed top, about 820 pixels wide, with the cells that release 1.0's layout lacks
+# marked over grey routing
+.PHONY: e1-routed-picture
+e1-routed-picture: $(ECO)/gds.done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(E1_RESULTS)/6_final.def IMAGE=doc/images/e1_eco.png RESOLUTION=0.25 \
+	  AREA="195 115 400 160" NEW_AGAINST=$(TOP_RESULTS)/6_final.def BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef \
+	  SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl

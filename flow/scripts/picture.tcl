@@ -1,7 +1,9 @@
 # a picture of a placed or routed DEF: DEF and IMAGE, with the kit's LEFs under FLOW_HOME, any hardened
 # blocks' in BLOCK_LEFS, the supply nets left out where SUPPLIES is 0, and RESOLUTION in um a pixel (0.1)
 # BLOCK_DEFS (master=def ...) draws the macros of each hardened block's own DEF into every instance of it,
-# and CLOCK_TREE=1 marks the clock tree over grey routing, which needs the viewer started with its GUI
+# and CLOCK_TREE=1 marks the clock tree over grey routing, which needs the viewer started with its GUI;
+# NEW_AGAINST=def marks the cells that this DEF has and that one lacks, over grey routing, and AREA
+# ("x1 y1 x2 y2" in um) draws that window alone
 set lef $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -138,8 +140,47 @@ if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
   lappend options -display_option {Misc/Instances/Names false}
 }
 
+# cells added since another layout: an ECO's
+if {[info exists ::env(NEW_AGAINST)]} {
+  if {![gui::enabled]} {
+    error "NEW_AGAINST needs the viewer started with its GUI"
+  }
+  set released {}
+  set file [open $::env(NEW_AGAINST)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|FIRM)} $line -> instance master]} {
+      dict set released $instance 1
+    }
+  }
+  close $file
+  if {[dict size $released] == 0} {
+    error "$::env(NEW_AGAINST) holds no placed cell"
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]] && [$inst getSourceType] ne "DIST"} {
+      gui::highlight_inst [$inst getName] 0
+      incr added
+    }
+  }
+  puts "marked $added cells that $::env(NEW_AGAINST) lacks"
+  set shade 0x30
+  foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      gui::set_display_controls Layers/[$layer getName] color [format "#%02x%02x%02x" $shade $shade $shade]
+      incr shade 10
+    } elseif {[$layer getType] eq "CUT"} {
+      gui::set_display_controls Layers/[$layer getName] visible false
+    }
+  }
+  lappend options -display_option {Misc/Instances/Names false}
+}
+
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
 save_image -area $area -resolution $resolution {*}$options $::env(IMAGE)

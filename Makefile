@@ -693,7 +693,7 @@ signoff-scripts:
 SIGNOFF_LEVELS := eqc_aperture:$(NUM_CORES) eqc_top:8 eqc_top_e1:8
 
 .PHONY: signoff
-signoff: aperture-gds aperture-views top-gds e1-finish e1-gds
+signoff: aperture-gds aperture-views top-gds e1-finish e1-gds eco-sources
 	@passed=0; failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  name=$${level%:*}; \

@@ -67,3 +67,4 @@ e1e,2026-12-25,eqc_top_e1,ECO global route (new sinks spread on released leaves:
 e1f,2026-12-25,eqc_top_e1,sign-off (all checks pass but record; own leaf buffers; reuse by the layout's functions),44.1,0,10.1,0,0,7951
 e1g,2026-12-25,eqc_top_e1,ECO detailed route (fail: 97 violations with 4016 leg nets held),,,,,97,
 e1h,2026-12-25,eqc_top_e1,ECO detailed route (fail: 70 violations with 3204 leg data nets held),,,,,70,
+c4,2026-12-26,both and revision 2,release 1.1: clean build of 054ac21; --release passes for eqc_aperture eqc_top eqc_top_e1; make signoff failed eqc_top_e1 (no cases; fixed); checks 9 of 9 and 9 of 10,44.1,0,10.1,0,0,7951

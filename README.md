@@ -16,6 +16,61 @@ south row flipped, each with its three register files, and the spine with the co
 transform, slicer and error transform between them. The soft output and register port are on
 the east edge.
 
+Two revisions stand side by side. Release 1.0 is revision 1. Release 1.1 is revision 2, which
+ends training on its own (change E1) and is made as an ECO on the routed top of release 1.0.
+
+## Release 1.1
+
+**Release 1.1 is revision 2, built from the sources of commit 054ac21.** It adds the automatic
+end of training: when a whole statistics window sliced against the training sequence closes
+with an error power below the new register `TRAIN_EXIT` (0x0d), the top clears `CTRL.TRAIN` 8
+cycles later, and decisions start with block b + 6 (`doc/specification.rst`, Automatic end of
+training). `ID` reads 0x45514302. The change is a patch of the top's register bank, slicer and
+wiring in `eco/`, applied to a copy of the sources; `rtl/` and the flow scripts are release
+1.0's, so `make` still builds release 1.0 (run c4 reproduced its netlists, SPEF and views). The ECO (`flow/eco/`) copies the changed
+registers' new input cones into release 1.0's routed top, places and repairs only the new cells
+with every released cell locked, and routes incrementally (`doc/implementation.rst`, Revision 2
+as an ECO). The partition, its views, the top's ports, pins, outline, floorplan and released
+clock tree are unchanged.
+
+![ECO region](doc/images/e1_eco.png)
+
+The register bank's end of the spine in revision 2 (run c4, `make e1-routed-picture`): the 427
+cells that release 1.0's layout lacks are marked over grey routing, with the port buffers of
+`reg_wdata[31:15]` at the east edge.
+
+Run c4 emptied the build folder of the project's own checkout and ran, from commit 054ac21,
+`make signoff` (release 1.0 at both levels, then the ECO, the whole sign-off run of
+`eqc_aperture`, `eqc_top` and `eqc_top_e1`, and the project's checks on both top layouts),
+`make handoff` and the release runs of the three configurations (`runs/c4.rst`). In `make
+signoff`, `eqc_aperture` and `eqc_top` gave SIGNOFF PASS and `eqc_top_e1` SIGNOFF FAIL, because
+that target did not yet write revision 2's test cases before the runs (fixed in commit 86c1a3b);
+the cases were written, and the release runs then gave SIGNOFF PASS for all three
+configurations.
+
+- **Closed:** every locked limit of `eqc_top` on the ECO's layout (`signoff/eqc_top_e1.toml`
+  includes them unchanged), the frozen table against release 1.0's layout (ports, pins, pin
+  order, outline, placement and clock tree, each exception listed with its reason), the goals on
+  the ECO's size, equivalence of the ECO's netlist with the resynthesized patched RTL, and review
+  findings E1-1 to E1-5 (`doc/design_review.rst`).
+- **Open:** the leg table of revision 2 differs from release 1.0's on 8 of 16 legs, by 1 to
+  5 um of wire a layer and up to 3.5 ps of slack, because the router moves released wires to make
+  way for the ECO's (`signoff/pending`). The project's checks therefore pass 9 of 10 on the ECO's
+  layout.
+- **Checked in part:** as for release 1.0, and the revision 2 bench's exact-edge cases rest on
+  one reading of a read made in the cycle that the figures change (`doc/verification.rst`).
+
+| item | release 1.0 (t11) | revision 2 (e1f, c4) |
+|---|---|---|
+| setup (SS) / hold (FF), sign-off | +44.2 / +9.7 ps | +44.1 / +10.1 ps |
+| static IR drop | 1.30% | 1.30% |
+| cells added / removed / resized / moved | | 427 / 120 / 0 / 0 (goals at most 470, any, 0, 0) |
+| nets rerouted | | 1,089 (goal at most 1,100) |
+| scan chains | 7 of 1,339 to 1,340 on `clk`, 63 on `reg_clk` | 1,339 to 1,375 on `clk`, 80 on `reg_clk`, none mixed |
+| mutants, all / control | 26 of 30 / 15 of 20 | 26 of 30 / 15 of 20 |
+| lines / branches covered | 99.2% / 98.4% | 99.3% / 98.5% |
+| project checks on the layout | 9 of 9 | 9 of 10 (leg changes) |
+
 ## Release 1.0
 
 **Release 1.0 is built from the sources of commit 2c1fa64.** Run c3 emptied the build folder of
@@ -44,16 +99,23 @@ recipe that runs the same commands (`runs/c3.rst`).
 
 ## Status
 
-**Signed off at both levels.** The partition `eqc_aperture` gives SIGNOFF PASS in a whole run of
-the sign-off command (run r20), and the top `eqc_top` in its whole run on the layout with the
-partition merged in (run t11), both in modes `func` and `shift` at every corner, with the
-outline goals on die area judged at both levels. The pending list is empty. The project's own
-checks (`make signoff-scripts`) pass 8 of 8 on the same layouts. The layouts are built from
-commit 4152ebd. Later commits add the hand-off targets and pages and change no layout. `make ci`
-passed 10 of 10 in a fresh clone of commit 2c1fa64 with an empty HOME.
+**Release 1.0: signed off at both levels.** The partition `eqc_aperture` gives SIGNOFF PASS in a
+whole run of the sign-off command (run r20), and the top `eqc_top` in its whole run on the layout
+with the partition merged in (run t11), both in modes `func` and `shift` at every corner, with
+the outline goals on die area judged at both levels. The project's own checks pass 9 of 9 on the
+same layouts (8 of 8 at release 1.0, before the chain-clock listing was added). The layouts are
+built from commit 4152ebd. Run c4 built them again from commit 054ac21: netlists, SPEF, abstracts,
+Liberty and constraints have the sha256 of release 1.0's manifest (the GDS differ in bytes, not
+compared further).
 
-**RTL freeze** is declared at commit fc25d13, the last change to `rtl/`. Any later RTL change
-needs a reason from a report, a review or a failing test, given in its commit. The outline
+**Revision 2: signed off, one project check open.** `eqc_top_e1` gives SIGNOFF PASS in its whole
+run on the ECO's layout (run e1f, again in run c4), with the locked top limits, the frozen table
+and the ECO's goals. The project's checks pass 9 of 10 on that layout; the leg comparison
+fails, and it is the only row of `signoff/pending`. `make ci` passed 12 of 12 in a fresh clone
+of commit 054ac21 with an empty HOME, in 11.2 minutes.
+
+**RTL freeze** is declared at commit fc25d13, the last change to `rtl/`, which is now under the
+lock. Revision 2's RTL changes are patches in `eco/`. The outline
 (partition die 104.976 by 105.03 um, top die 454.032 by 253.26 um) is derived in
 `doc/specification.rst` under Outline and held by the locked goals.
 
@@ -91,7 +153,10 @@ rests on them is an estimate (they carry a 10% derate).
 sign-off reads: the GDS of the top with the eight partitions merged in and of the partition, LEF
 abstracts, Liberty at the slow and fast corners (and typical for the partition), the final
 netlists, SPEF, the constraints of each mode, and a manifest with each file's size and sha256,
-the source commit and the run that made the layout. Nothing of it is committed. The pins and
+the source commit and the run that made the layout. Revision 2's views of the top stand beside
+them as `eqc_top_r2.*` (GDS, LEF, Liberty at both corners, netlist, SPEF and the constraints of
+each mode); both revisions name the cell `eqc_top`, so a chip takes one or the other. Nothing of
+it is committed. The pins and
 port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the legs in
 `doc/leg_table.rst` and the rest of what the chip team needs in `doc/integration.rst`.
 
@@ -103,8 +168,10 @@ port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the l
 | `model/` | bit-exact reference model, channel, case generator and the step-size study |
 | `tb/`, `tests/` | testbench, unit bench, four-state run; `tests/cases/` generated cases |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | floorplan, macro, pin, power-grid and scan scripts and the flow settings of each level |
-| `signoff/` | sign-off configuration, locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
+| `flow/` | floorplan, macro, pin, power-grid and scan scripts and the flow settings of each level; `flow/eco/` the ECO of revision 2 |
+| `eco/` | revision 2: patches of the RTL, model and testbench, and its make rules |
+| `designs/` | design descriptions of the partition and of revision 2 for the sign-off command |
+| `signoff/` | sign-off configurations (`eqc_aperture`, `eqc_top`, `eqc_top_e1`), locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
 | `doc/` | specification, interface, implementation, integration notes, pin order and port budgets, leg table, verification, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -115,12 +182,16 @@ The project needs the OpenROAD flow scripts (`$FLOW_HOME`) with the ASAP7 platfo
 sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 
     make ci          # the test command: sign-off lock, design, bench, coverage and mutants of
-                     # both levels, the partition flow, equivalence, early sign-off of both levels
-                     # and the floorplan check
-    make signoff     # every level to GDS, the whole sign-off run of each, and the project's checks
-    make handoff     # every hand-off view of both levels into build/handoff, with a manifest
+                     # both levels, lock, design and bench of revision 2, the partition flow,
+                     # equivalence, early sign-off of both levels and the floorplan check
+    make signoff     # release 1.0 at both levels to GDS, the ECO of revision 2, the whole sign-off
+                     # run of eqc_aperture, eqc_top and eqc_top_e1, and the project's checks on
+                     # both top layouts
+    make handoff     # every hand-off view of both levels and of revision 2 into build/handoff
     make pin-order   # doc/pin_order.rst from the final DEFs
-    make aperture-gds top-gds   # layouts alone
+    make aperture-gds top-gds   # release 1.0's layouts alone
+    make e1-gds      # revision 2: patched sources, synthesis, patch, ECO, final stages and GDS
+    make signoff-scripts CHECK_VARIANT=e1   # the project's checks on the ECO's layout
     python3 model/gen_cases.py   # regenerates tests/cases/
 
 `.ci/run` calls `make ci`.

@@ -47,12 +47,17 @@ read_sdc -read_dir [flow_var SIGNOFF_SDC_DIR /opt/signoff] $::env(SDC_FILE)
 # partition must keep room for the clock tree's skew and the hold buffers.
 set_timing_derate -late 1.10
 
+# SYNTH_EFFORT, where a flow variant sets it, raises the mapping effort
+set effort {}
+if {[flow_var SYNTH_EFFORT] ne ""} {
+  set effort [list -effort [flow_var SYNTH_EFFORT]]
+}
 set stages [flow_var SYNTH_STAGES_DIR]
 if {$stages ne ""} {
   file delete -force $stages
-  synthesize -stages $stages
+  synthesize {*}$effort -stages $stages
 } else {
-  synthesize
+  synthesize {*}$effort
 }
 
 report_results

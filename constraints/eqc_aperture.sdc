@@ -3,8 +3,9 @@ source /opt/signoff/sdc.tcl
 # func, shift, or unset in the flow, where scan_en stays free so that shift paths are timed and repaired
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
 
-# core clock
-set period [expr {$mode eq "shift" ? 10000.0 : 1000.0}]
+# core clock, 1000 ps or the speed grade's period (908 ps in grade G11); the shift clock stays at 100 MHz
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? double($::env(CORE_PERIOD_PS)) : 1000.0}]
+set period [expr {$mode eq "shift" ? 10000.0 : $core_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

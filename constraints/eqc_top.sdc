@@ -3,8 +3,9 @@ source /opt/signoff/sdc.tcl
 # func, shift, or unset in the flow, where scan_en and test_mode stay free so that shift paths are timed and repaired
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
 
-# core clock
-set period [expr {$mode eq "shift" ? 10000.0 : 1000.0}]
+# core clock, 1000 ps or the speed grade's period (908 ps in grade G11); the shift clock stays at 100 MHz
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? double($::env(CORE_PERIOD_PS)) : 1000.0}]
+set period [expr {$mode eq "shift" ? 10000.0 : $core_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -61,13 +62,15 @@ set test [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 350 $test
 set_input_delay {*}$core -min 0 $test
 if {$mode eq "flow"} {
-  # The flow times shift paths at the core clock. scan_en changes only at the shift clock's 10 ns period,
-  # so its paths get ten core cycles, and test_mode, which holds still in every mode, is not timed.
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  # The flow times shift paths at the core clock. scan_en changes at most once in a shift clock period of
+  # 10 ns, which holds ten whole core periods at 1000 ps and eleven at 908 ps, so its paths get that many
+  # core cycles. test_mode, which holds still in every mode, is not timed.
+  set shift_cycles [expr {int(10000.0 / $core_period)}]
+  set_multicycle_path $shift_cycles -setup -from [get_ports scan_en]
+  set_multicycle_path [expr {$shift_cycles - 1}] -hold -from [get_ports scan_en]
   set_false_path -from [get_ports test_mode]
   # scan_en also reaches the register port's flip-flops, where the crossing's bound below would replace the
-  # ten core cycles with 1 ns counted from the core clock's arrival behind the tree
+  # shift clock's 10 ns with one core period counted from the core clock's arrival behind the tree
   set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
@@ -90,7 +93,7 @@ set_output_delay {*}$port -min 0 [get_ports {scan_out[39]}]
 # resets
 # rst_n and reg_rst_n are asynchronous and only reach reset synchronizers (or, in test mode, the flip-flops
 # directly): their delay is bounded by one core period and hold is not checked
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # no hold check on an asynchronous reset, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # reg_rst_n clears reg_ack at once in every mode, through the synchronizer's asynchronous clear or, with the
@@ -101,11 +104,11 @@ set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 # register port crossing
 # the registered request is synchronized into clk, and the fields it qualifies are taken at least two core
 # cycles later: one core period bounds both
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # no hold check across the asynchronous crossing, which the synchronizers and the handshake order
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # the acknowledge and the core-in-reset flag are synchronized into reg_clk, and the read data is held in
 # the core until the acknowledge has crossed: one core period bounds them
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # no hold check across the asynchronous crossing, which the synchronizers and the handshake order
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

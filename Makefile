@@ -11,12 +11,30 @@ export PROJECT_ROOT := $(CURDIR)
 # one thread count for every run, so that results repeat
 NUM_CORES := 4
 
+# Speed grade: base for releases 1.0 and 1.1 at 1.0 GHz, g11 for grade G11 at 1.1 GHz, built from revision 2's
+# sources in build folders and a flow variant of its own. CORE_PERIOD_PS reaches every reading of the
+# constraints; release 1.0's flow runs without it, at the constraints' default of 1000 ps.
+GRADE ?= base
+ifeq ($(filter $(GRADE),base g11),)
+$(error GRADE must be base or g11)
+endif
+CORE_PERIOD_PS_base := 1000
+CORE_PERIOD_PS_g11 := 908
+CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
+GRADE_SUFFIX_g11 := _g11
+GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+GRADE_FLOW_VARIABLES_g11 = FLOW_VARIANT=g11 CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(G11_VERILOG)'
+GRADE_FLOW_VARIABLES = $(GRADE_FLOW_VARIABLES_$(GRADE))
+GRADE_SOURCES_g11 := g11-sources
+GRADE_SOURCES := $(GRADE_SOURCES_$(GRADE))
+
 include tools/tools.mk
 
-# the flow's make for level $(1), in build/$(1)
+# the flow's make for level $(1), in build/$(1) or that of the grade
 define flow
 $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS)
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/build/$(1)$(GRADE_SUFFIX) NUM_CORES=$(NUM_CORES) $(FLOW_TOOLS) \
+  $(GRADE_FLOW_VARIABLES)
 endef
 
 # A stage is redone when the content of its inputs changes: each stamp holds a digest of its inputs and is
@@ -29,14 +47,20 @@ endef
 RTL := $(sort $(wildcard rtl/*.sv rtl/models/*.sv))
 TOOLS := tools/tools.mk tools/synth.tcl
 
-# partition
-APERTURE := build/aperture
-APERTURE_RESULTS := $(APERTURE)/results/asap7/eqc_aperture/base
-APERTURE_LOGS := $(APERTURE)/logs/asap7/eqc_aperture/base
-APERTURE_CONFIG := flow/aperture/config.mk
+# sources that the grade synthesizes, read once its copy is written
+SYNTH_RTL_base = $(RTL)
+SYNTH_RTL_g11 = $(G11_RTL)
+SYNTH_RTL = $(SYNTH_RTL_$(GRADE))
 
-$(APERTURE)/synth.stamp: FORCE
-	$(call stamp,$@,$(RTL) constraints/eqc_aperture.sdc $(APERTURE_CONFIG) $(TOOLS))
+# partition
+APERTURE := build/aperture$(GRADE_SUFFIX)
+APERTURE_RESULTS := $(APERTURE)/results/asap7/eqc_aperture/$(GRADE)
+APERTURE_LOGS := $(APERTURE)/logs/asap7/eqc_aperture/$(GRADE)
+APERTURE_CONFIG := flow/aperture/config.mk
+APERTURE_SIGNOFF := signoff/eqc_aperture$(GRADE_SUFFIX).toml
+
+$(APERTURE)/synth.stamp: $(GRADE_SOURCES) FORCE
+	$(call stamp,$@,$(SYNTH_RTL) constraints/eqc_aperture.sdc $(APERTURE_CONFIG) $(TOOLS))
 
 $(APERTURE)/synth.done: $(APERTURE)/synth.stamp
 	mkdir -p $(APERTURE_RESULTS) $(APERTURE_LOGS)
@@ -154,13 +178,14 @@ $(APERTURE)/modes.done: $(APERTURE)/modes.stamp
 aperture-mode-sdc: $(APERTURE)/modes.done
 
 # top
-TOP := build/top
-TOP_RESULTS := $(TOP)/results/asap7/eqc_top/base
-TOP_LOGS := $(TOP)/logs/asap7/eqc_top/base
+TOP := build/top$(GRADE_SUFFIX)
+TOP_RESULTS := $(TOP)/results/asap7/eqc_top/$(GRADE)
+TOP_LOGS := $(TOP)/logs/asap7/eqc_top/$(GRADE)
 TOP_CONFIG := flow/top/config.mk
+TOP_SIGNOFF := signoff/eqc_top$(GRADE_SUFFIX).toml
 
-$(TOP)/synth.stamp: FORCE
-	$(call stamp,$@,$(RTL) constraints/eqc_top.sdc $(TOP_CONFIG) $(TOOLS))
+$(TOP)/synth.stamp: $(GRADE_SOURCES) FORCE
+	$(call stamp,$@,$(SYNTH_RTL) constraints/eqc_top.sdc $(TOP_CONFIG) $(TOOLS))
 
 $(TOP)/synth.done: $(TOP)/synth.stamp
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
@@ -276,7 +301,7 @@ top-routed-picture: $(TOP)/finish.done
 
 # the top's constraints and taps on its placed layout, with the partition's views
 top-early-placed: $(TOP)/place.done
-	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.def --out build/signoff/top_early
+	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.def --out build/signoff/top_early$(GRADE_SUFFIX)
 
 .PHONY: synth floorplan global-place place
 synth: aperture-synth top-synth
@@ -284,18 +309,48 @@ floorplan: aperture-floorplan
 global-place: aperture-global-place
 place: aperture-place
 
+# worst setup path of each class on the placed layout, at the grade's period
+.PHONY: aperture-path-classes top-path-classes
+aperture-path-classes: $(APERTURE)/place.done
+	$(call flow,aperture) run RUN_SCRIPT=$(CURDIR)/flow/scripts/path_classes.tcl RUN_LOG_NAME_STEM=3_path_classes \
+	  PATH_CLASSES=$(CURDIR)/$(APERTURE)/path_classes.txt
+	cat $(APERTURE)/path_classes.txt
+
+top-path-classes: $(TOP)/place.done
+	$(call flow,top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/path_classes.tcl RUN_LOG_NAME_STEM=3_path_classes \
+	  PATH_CLASSES=$(CURDIR)/$(TOP)/path_classes.txt
+	cat $(TOP)/path_classes.txt
+
 # checks
 .PHONY: aperture-equivalence aperture-early top-early check-floorplan check-floorplan-fails
 aperture-equivalence: $(APERTURE)/place.done
 	$(call equivalence,aperture,$(APERTURE_RESULTS)/3_place.v,eqc_aperture)
 
 aperture-early: $(APERTURE)/place.done
-	signoff run signoff/eqc_aperture.toml -j $(NUM_CORES) --early $(APERTURE_RESULTS)/3_place.def
+	signoff run $(APERTURE_SIGNOFF) -j $(NUM_CORES) --early $(APERTURE_RESULTS)/3_place.def
 
 top-early: $(TOP)/synth.done $(TOP)/views.done
-	signoff run signoff/eqc_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v
 
 FLOORPLAN_CHECK = $(VIEWER) -no_init -no_splash -exit tests/check_floorplan.tcl
+
+# the core clock of the constraints that the placed partition carries, against the grade's period
+PERIOD_CHECK = DB=$(APERTURE_RESULTS)/3_place.odb LIBERTY='$(LIBERTY_slow)' PERIOD_PS=$(CORE_PERIOD_PS) \
+  $(TIMER) tests/check_period.tcl
+
+.PHONY: check-period check-period-fails
+check-period: $(APERTURE)/place.done
+	SDC=$(APERTURE_RESULTS)/3_place.sdc $(PERIOD_CHECK)
+
+# the check must refuse the placed partition's constraints with the clock set back to 1000 ps
+check-period-fails: $(APERTURE)/place.done
+	test $(CORE_PERIOD_PS) != 1000 || { echo "period: cannot run: the grade's period is already 1000 ps"; exit 1; }
+	sed -E '/create_clock -name clk / s/-period [0-9.]+/-period 1000.0000/' $(APERTURE_RESULTS)/3_place.sdc \
+	  > $(APERTURE)/period_1000.sdc
+	! cmp -s $(APERTURE_RESULTS)/3_place.sdc $(APERTURE)/period_1000.sdc
+	! SDC=$(APERTURE)/period_1000.sdc $(PERIOD_CHECK) > $(APERTURE)/period_1000.log
+	grep -E "^period: clk of 1000.0 ps on clk, the grade's $(CORE_PERIOD_PS).0 ps$$" $(APERTURE)/period_1000.log
+	grep -x 'period: FAIL' $(APERTURE)/period_1000.log
 
 check-floorplan: $(APERTURE)/place.done
 	DEF=$(APERTURE_RESULTS)/3_place.def CONFIG=$(APERTURE_CONFIG) $(FLOORPLAN_CHECK)
@@ -812,3 +867,4 @@ handoff-manifest:
 	} > $(HANDOFF)/MANIFEST.new && mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
 	@echo "hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 include eco/e1.mk
+include g11/g11.mk

@@ -14,6 +14,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DI
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Grade G11 maps at high effort. At 908 ps the default effort gave 2.9% more cell area than at 1000 ps and a
+# routed utilization of 56.3%; high effort took 94 um2 off the netlist (doc/implementation.rst).
+ifeq ($(FLOW_VARIANT),g11)
+export SYNTH_EFFORT = high
+endif
+
 # The platform assigns its list after this file is read; DFFHQx4 has no scan twin, so it is barred here and
 # the flip-flops map to DFFHQN, which the scan swap replaces by SDFH.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

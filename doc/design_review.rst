@@ -284,3 +284,89 @@ reviewed against the requirements, the plan and the released interface before an
      - ``eqc_top`` is among the units touched (wiring only).
      - sign-off ``equiv`` of the ECO's netlist against the resynthesized patched RTL, and ``rtl``
        against the patched RTL, on ``eqc_top_e1``
+
+Speed grade G11
+---------------
+
+Speed grade G11 (revision 2 at a core clock of 1.1 GHz, both levels built again in release 1.0's
+outline and pins) was reviewed against the requirements, the plan, the released constraints,
+flow, checks and testbench before any design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G11-1
+     - At 909 ps the gate-edge case of the registers run counts int(10.0 / 0.909) = 11 core periods
+       in a ``reg_clk`` period. They fall 1 ps short of 10 ns, far outside the testbench's
+       tolerance, and the run stops with a failure. Revision 2's measurement of the access delay
+       makes the same test. The testbench resolves 1 ps, and 909 ps has no half period in whole
+       picoseconds, so no period near 909 ps avoids it. The testbench, the gate-level runs and the
+       mutants would fail at both G11 levels, while the plan allowed no testbench change.
+     - serious
+     - The core period is 908 ps in the constraints and the testbench. The grade's testbench patch
+       (``g11/tb.patch``) makes the ``reg_clk`` period a setting, 10 ns by default. The runs that
+       time an access to an exact core edge take the smallest whole number of core periods not
+       shorter than 10 ns (12, or 10.896 ns), and every other run keeps 10 ns. :doc:`verification`
+       gives the parity argument again for the new ratio.
+     - sign-off ``bench``, ``gatesim`` and ``mutants`` on ``eqc_aperture_g11`` and
+       ``eqc_top_g11``; ``+test=registers`` and ``+test=registers,train_exit`` at
+       ``+period_ns=0.908``; ``make g11-bench-unpatched-fails`` (the testbench without the
+       grade's patch stops at 908 ps)
+   * - G11-2
+     - Both constraint files set the core period to 1000 ps in every reading but ``shift``. A
+       period that reached only sign-off's ``func`` reading would leave synthesis and the repairs
+       after the clock tree at 1 ns, so the layout would keep release 1.0's margins (+23.3 ps and
+       +44.2 ps) and fail at 908 ps. The flat-timing and idle-power checks choose their mode
+       themselves and would time and simulate the G11 layouts at 1 ns, so they would pass the
+       very target that the grade is built for.
+     - serious
+     - One variable, ``CORE_PERIOD_PS`` (1000 ps by default, 908 ps with ``GRADE=g11``), is read by
+       every reading of both constraint files (the flow's, ``func`` and ``shift``), by the
+       project's checks and by the hand-off's mode constraints and views. The testbench takes the
+       same period as ``+period_ns=0.908``.
+     - ``make GRADE=g11 check-period`` on the placed partition's constraints, and
+       ``check-period-fails``, which must refuse the same constraints with ``clk`` at 1000 ps,
+       both in CI; flat timing of the G11 layouts at 908 ps at the slow and fast corners
+       (``make GRADE=g11 signoff-scripts``)
+   * - G11-3
+     - The plan bounds the reset inputs and the register-port crossings by one core period, but
+       the grade's first limits did not hold that bound, so G11 constraints that kept
+       ``set_max_delay 1000`` would have passed sign-off. The port budgets were held in mode
+       ``func`` only, although scan shift is one of the modes that the requirements name.
+     - serious
+     - The locked limits of ``eqc_top_g11`` hold every maximum delay at 0.909 ns at most, and the
+       four port budgets (samples, soft symbols, register port in and out) in modes ``func`` and
+       ``shift``. The constraints set each bound to one core period, 908 ps.
+     - sign-off ``sdc`` and ``slack`` on ``eqc_top_g11``; ``slack`` in run g1: setup +22.8 ps,
+       hold +9.7 ps
+   * - G11-4
+     - The plan asked for G11's pin-order page to equal release 1.0's, but that page also holds
+       the port budgets, which state 1.0 GHz and a reset bound of 1000 ps. Either the two pages
+       differ, or G11's page gives the wrong grade.
+     - minor
+     - G11's pin table (names, sides, layers, positions and order) must equal release 1.0's. The
+       grade has its own page, :doc:`pin_order_g11`, and its own budgets,
+       ``doc/port_budgets_g11.toml``, with the grade's clock and bounds.
+     - ``make GRADE=g11 signoff-pin-table``: G11's pin table against release 1.0's on the final
+       DEFs of both levels; ``signoff-pin-table-fails`` (one partition pin moved 0.288 um)
+   * - G11-5
+     - The minimum ``rst_n`` length of 48 core cycles is four ``reg_clk`` periods and the reset
+       distribution. At 908 ps four ``reg_clk`` periods are 44.05 core cycles, so 48 cycles leave
+       the distribution 3.6 ns instead of 8 ns. The flow's ``scan_en`` multicycle of ten core
+       cycles keeps a reason, the shift clock's 10 ns period, that no longer gives ten.
+     - minor
+     - The specification derives each reset's minimum length at 908 ps (Speed grade G11, Reset
+       lengths), and the grade's testbench patch applies it. Every exception derived from the
+       period follows it with its reason restated: the reset and crossing bounds are one core
+       period, and ``scan_en`` gets int(10000 ps / period) core cycles, 11 for setup and 10 for
+       hold at 908 ps.
+     - ``+test=resets`` and the handshakes under reset of ``+test=registers`` at 908 ps on both
+       G11 configurations, with ``rst_n`` of 53 cycles (56 where ``reg_clk`` is 12 core periods);
+       sign-off ``exceptions`` on ``eqc_aperture_g11`` and ``eqc_top_g11`` (the reset and
+       crossing bounds, since the ``scan_en`` multicycle stands in the flow's reading alone)

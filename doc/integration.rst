@@ -2,11 +2,12 @@ Integration notes
 =================
 
 ``eqc_top`` is a hard block of 454.032 um by 253.26 um in ASAP7. It contains eight copies of the
-partition ``eqc_aperture`` in two rows and the spine logic between them. Its function, ports and
-registers are specified in :doc:`specification` and :doc:`interface`, and both levels' layout is
-described in :doc:`implementation`. Figures measured on a particular layout (slack, skew, static
-drop, utilization) are kept in the README's table of targets and in :doc:`implementation`, and are
-not repeated here.
+partition ``eqc_aperture`` in two rows and the spine logic between them. It comes in two speed
+grades with one outline and one pin-out, the 1.0 GHz grade and speed grade G11 at 1.1 GHz. Its
+function, ports and registers are specified in :doc:`specification` and :doc:`interface`, and
+both levels' layout is described in :doc:`implementation`. Figures measured on a particular
+layout (slack, skew, static drop, utilization) are kept in the README's table of targets and in
+:doc:`implementation`, and are not repeated here.
 
 Hand-off views
 --------------
@@ -220,6 +221,89 @@ For the chip, revision 2 changes the following:
 The stations and main layers of every leg are as listed in :doc:`leg_table`. The wire and flat
 slack of eight legs differ from that table by a few um and up to 3.5 ps, and this stands as an
 open item in ``signoff/pending``.
+
+Speed grade G11
+---------------
+
+Speed grade G11 runs revision 2's function with the core clock at 908 ps (1.1 GHz), and sends one
+soft symbol every two cycles, 550.7 MBd (:doc:`specification`, Speed grade G11). Both of its
+levels are built again from synthesis to GDS from revision 2's sources, in release 1.0's outline,
+floorplan and pins. The die, the pins of both levels, the partitions' places and orientations,
+the supply pins on M9 and the routing layers are those of release 1.0, so either grade drops into
+the same place in the chip's floorplan. Release 1.0 and revision 2 are built as before.
+
+.. list-table:: Views of each grade
+   :header-rows: 1
+
+   * - grade and function
+     - top
+     - partition
+     - pins and budgets
+   * - 1.0 GHz, revision 1 (release 1.0)
+     - ``eqc_top.*``
+     - ``eqc_aperture.*``
+     - :doc:`pin_order`, ``doc/port_budgets.toml``
+   * - 1.0 GHz, revision 2
+     - ``eqc_top_r2.*``
+     - ``eqc_aperture.*``
+     - :doc:`pin_order`, ``doc/port_budgets.toml``
+   * - G11, revision 2
+     - ``eqc_top_g11.*``
+     - ``eqc_aperture_g11.*``
+     - :doc:`pin_order_g11`, ``doc/port_budgets_g11.toml``
+
+G11's views are of the same kinds as release 1.0's and stand beside them in ``build/handoff/``:
+the GDS of the top with the eight G11 partitions merged in and of the partition, the LEF
+abstracts, Liberty of the top at the slow and fast corners in mode ``func`` and of the partition at
+the slow, typical and fast corners, the final netlists, the SPEF of each level, and the
+constraints of modes ``func`` and ``shift`` (``eqc_top_g11_func.sdc``, ``eqc_top_g11_shift.sdc``,
+``eqc_aperture_g11_func.sdc`` and ``eqc_aperture_g11_shift.sdc``). The views of every grade name
+the cells ``eqc_top`` and ``eqc_aperture``, so a chip takes one grade's set whole. G11's top was
+built and timed against G11's partition, and neither level may be combined with a level of the
+1.0 GHz grade.
+
+G11's pin table (names, sides, layers, positions and order) equals release 1.0's at both levels,
+and ``make GRADE=g11 signoff-pin-table`` compares the two on the final DEFs, supply straps
+included. Its budget table gives the grade's clock and bounds. The stations, layers and flat
+slack of G11's legs are listed in :doc:`leg_table_g11`.
+
+.. list-table:: Clocks of G11
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, mode ``func``
+     - period, mode ``shift``
+     - uncertainty, setup and hold
+   * - ``clk``
+     - ``clk``, north edge, in the channel between ``u_ap1`` and ``u_ap2``
+     - 0.908 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``reg_clk``
+     - ``reg_clk``, east edge
+     - 10 ns
+     - 10 ns
+     - 30 ps, 8 ps
+
+For the chip, G11 differs from revision 2 at 1.0 GHz in the following:
+
+* The timing views are written at 908 ps. The port budgets keep their values in picoseconds
+  (450 ps for the samples, 550 ps for the soft symbols, 4.0 ns for the register port in and out),
+  counted from the mean clock arrival at the registers, and sign-off holds them in modes ``func``
+  and ``shift``.
+* The constraints bound both reset inputs and the register-port crossings to one core period,
+  908 ps.
+* ``rst_n`` must be low for at least 53 cycles of ``clk`` with ``reg_clk`` at 100 MHz. The
+  minimum for a slower ``reg_clk`` is derived in :doc:`specification` (Speed grade G11, Reset
+  lengths). ``reg_rst_n`` keeps its 4 cycles of ``reg_clk``.
+* The 40 chains keep their pins, clocks and modes. Their lengths are those of the G11 layouts, in
+  ``scan_chains.txt`` beside each level's final layout.
+* Power rises with the clock by about 10%. The static drop of each level is held to the same
+  shares, 0.75% in the partition and 2.25% at the top.
+
+The register map, the identifier (``ID`` reads 0x45514302) and the automatic end of training are
+those of revision 2, listed under Revision 2 above.
 
 Estimates and checks not run
 ----------------------------

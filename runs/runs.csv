@@ -68,3 +68,7 @@ e1f,2026-12-25,eqc_top_e1,sign-off (all checks pass but record; own leaf buffers
 e1g,2026-12-25,eqc_top_e1,ECO detailed route (fail: 97 violations with 4016 leg nets held),,,,,97,
 e1h,2026-12-25,eqc_top_e1,ECO detailed route (fail: 70 violations with 3204 leg data nets held),,,,,70,
 c4,2026-12-26,both and revision 2,release 1.1: clean build of 054ac21; --release passes for eqc_aperture eqc_top eqc_top_e1; make signoff failed eqc_top_e1 (no cases; fixed); checks 9 of 9 and 9 of 10,44.1,0,10.1,0,0,7951
+g1,2026-12-26,eqc_aperture_g11,sign-off slack and electrical (pass at 908 ps; routed utilization 56.3%),16.5,0,10.2,0,,5708
+g1,2026-12-26,eqc_top_g11,sign-off slack and electrical (pass at 908 ps; on partition g1),22.8,0,9.7,0,,
+g1a,2026-12-26,eqc_aperture_g11,detailed route (synthesis for area: routed utilization 56.1%; not kept),,,,0,,5688
+g2,2026-12-26,eqc_aperture_g11,sign-off without function checks (22 pass; synthesis at high effort; utilization 55.3%),22.8,0,9.6,0,0,5608

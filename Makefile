@@ -23,7 +23,8 @@ CORE_PERIOD_PS_g11 := 908
 CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 GRADE_SUFFIX_g11 := _g11
 GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
-GRADE_FLOW_VARIABLES_g11 = FLOW_VARIANT=g11 CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(G11_VERILOG)'
+GRADE_FLOW_VARIABLES_g11 = FLOW_VARIANT=g11 CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(G11_VERILOG)' \
+  PARTITION_VIEWS=$(CURDIR)/$(APERTURE_RESULTS)
 GRADE_FLOW_VARIABLES = $(GRADE_FLOW_VARIABLES_$(GRADE))
 GRADE_SOURCES_g11 := g11-sources
 GRADE_SOURCES := $(GRADE_SOURCES_$(GRADE))
@@ -40,8 +41,8 @@ endef
 # A stage is redone when the content of its inputs changes: each stamp holds a digest of its inputs and is
 # rewritten only when that digest changes.
 define stamp
-@mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$$$; \
+  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 RTL := $(sort $(wildcard rtl/*.sv rtl/models/*.sv))
@@ -295,7 +296,7 @@ top-routed-picture: $(TOP)/finish.done
 	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef BLOCK_DEFS=eqc_aperture=$(TOP_PARTITION_VIEWS)/6_final.def \
 	  SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def IMAGE=doc/images/top_routed.png RESOLUTION=0.57 \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def IMAGE=doc/images/top_routed$(GRADE_SUFFIX).png RESOLUTION=0.57 \
 	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef BLOCK_DEFS=eqc_aperture=$(TOP_PARTITION_VIEWS)/6_final.def \
 	  SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 
@@ -362,17 +363,22 @@ check-floorplan-fails: $(APERTURE)/place.done
 	grep -E '^macro +FAIL .*even' $(APERTURE)/unmirrored.log
 
 # Pin order and port budgets of both levels for chip integration, from the final DEFs. PIN_ORDER_RUN names
-# the run in the page's header.
+# the run in the page's header. Grade G11 has a page and budgets of its own, with its clock and bounds.
 PIN_ORDER_RUN ?= unrecorded
 PIN_ORDER_PARTITION_DEF ?= $(APERTURE_RESULTS)/6_final.def
 PIN_ORDER_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
-PIN_ORDER = python3 flow/scripts/pin_order.py --budgets doc/port_budgets.toml \
-  --partition-config signoff/eqc_aperture.toml --top-config signoff/eqc_top.toml
+PIN_ORDER_TITLE_g11 := --title 'Pin order and port budgets of grade G11' --remake 'make GRADE=g11 pin-order'
+PIN_ORDER = python3 flow/scripts/pin_order.py --budgets doc/port_budgets$(GRADE_SUFFIX).toml \
+  --partition-config signoff/eqc_aperture$(GRADE_SUFFIX).toml --top-config signoff/eqc_top$(GRADE_SUFFIX).toml \
+  $(PIN_ORDER_TITLE_$(GRADE))
 
-.PHONY: pin-order pin-order-fails
+.PHONY: pin-order pin-order-g11 pin-order-fails
 pin-order:
 	$(PIN_ORDER) --run '$(PIN_ORDER_RUN)' --partition-def $(PIN_ORDER_PARTITION_DEF) --top-def $(PIN_ORDER_TOP_DEF) \
-	  --output doc/pin_order.rst
+	  --output doc/pin_order$(GRADE_SUFFIX).rst
+
+pin-order-g11:
+	$(MAKE) --no-print-directory GRADE=g11 pin-order
 
 # the page must not be written from a partition DEF whose clock pin has lost its placement, or that holds a
 # line the reader does not know
@@ -399,7 +405,7 @@ aperture-picture: $(APERTURE)/place.done
 .PHONY: aperture-routed-picture
 aperture-routed-picture: $(APERTURE)/finish.done
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(APERTURE_RESULTS)/6_final.def IMAGE=doc/images/aperture_routed.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(APERTURE_RESULTS)/6_final.def IMAGE=doc/images/aperture_routed$(GRADE_SUFFIX).png \
 	  RESOLUTION=0.19 CLOCK_TREE=1 SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # tools that no package provides must be installed already
@@ -419,6 +425,13 @@ top-design:
 e1-design: eco-sources
 	signoff run signoff/eqc_top_e1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_e1.design
 
+# Grade G11 from its patched copy, the bench at the grade's period. The partition's sources and bench are
+# revision 2's, as eqc_top_g11 runs them, so only its lock is checked here.
+.PHONY: g11-design
+g11-design: g11-sources
+	signoff run signoff/eqc_top_g11.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_g11.design
+	signoff run signoff/eqc_aperture_g11.toml -j $(NUM_CORES) --only lock --out build/signoff/eqc_aperture_g11.design
+
 # unit runs of both 32-point transforms against the model's vectors; the run passes only on its
 # own last line
 FFT32_FILES := rtl/eqc_pkg.sv rtl/eqc_twiddle_pkg.sv rtl/eqc_cmul.sv rtl/eqc_rot45.sv \
@@ -433,15 +446,30 @@ unit-fft32:
 # Continuous integration: every step runs, and the last line counts them. The sign-off command's checks of the
 # sources run in the background beside the flow, the groups side by side and the steps of a group in turn, each
 # on NUM_CORES threads, so that the groups and the flow together stay within the machine's 15 cores. Each
-# group's log is shown when the flow's steps are done.
-CI_DESIGN_GROUPS := aperture-design,e1-design top-design
+# group's log is shown when the flow's steps are done. The patched copies of the sources are written first,
+# because a group and the flow both read them and would otherwise write them at the same time.
+CI_SOURCES := g11-sources
+CI_DESIGN_GROUPS := aperture-design,e1-design,g11-design top-design
 CI_STEPS := check-tools unit-fft32 aperture-place aperture-equivalence aperture-early top-early check-floorplan \
-  check-floorplan-fails signoff-leg-changes-fails
+  check-floorplan-fails signoff-leg-changes-fails g11-aperture-place g11-aperture-early g11-check-period \
+  g11-check-period-fails
 CI_LOGS := build/ci
+
+# grade G11's steps, each made at GRADE=g11
+CI_G11_STEPS := aperture-place aperture-early check-period check-period-fails
+
+.PHONY: $(CI_G11_STEPS:%=g11-%)
+$(CI_G11_STEPS:%=g11-%): g11-%:
+	$(MAKE) --no-print-directory GRADE=g11 $*
 
 .PHONY: ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); passed=0; failed=0; background=(); \
+	for step in $(CI_SOURCES); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
 	for group in $(CI_DESIGN_GROUPS); do \
 	  name=$${group//,/_}; \
 	  for step in $${group//,/ }; do \
@@ -469,7 +497,8 @@ ci:
 
 .PHONY: clean FORCE
 clean:
-	rm -rf build/aperture build/top build/signoff build/checks build/handoff build/pin_order build/unit build/ci
+	rm -rf build/aperture build/top build/aperture_g11 build/top_g11 build/signoff build/checks build/handoff \
+	  build/pin_order build/unit build/ci
 FORCE:
 
 # Project checks: what the sign-off command does not measure, on the final layout of both levels. Each
@@ -479,21 +508,33 @@ CHECK_TOP_STAGE ?= 6_final
 CHECK_PARTITION_STAGE ?= 6_final
 CHECK_PARTITION = $(APERTURE_RESULTS)/$(CHECK_PARTITION_STAGE)
 
-# CHECK_VARIANT picks the top's layout: base for release 1.0, e1 for revision 2 (change E1), with its
-# patched sources. Both have the same partition.
-CHECK_VARIANT ?= base
-ifeq ($(filter $(CHECK_VARIANT),base e1),)
-$(error CHECK_VARIANT must be base or e1)
+# CHECK_VARIANT picks the layouts: base for release 1.0 and e1 for revision 2 (change E1), which share the
+# partition, at GRADE=base; g11, the default at GRADE=g11, for both levels of grade G11. e1 and g11 read
+# their patched copies of the sources.
+CHECK_VARIANT ?= $(GRADE)
+ifeq ($(filter $(CHECK_VARIANT),base e1 g11),)
+$(error CHECK_VARIANT must be base, e1 or g11)
+endif
+CHECK_GRADE_base := base
+CHECK_GRADE_e1 := base
+CHECK_GRADE_g11 := g11
+ifneq ($(CHECK_GRADE_$(CHECK_VARIANT)),$(GRADE))
+$(error CHECK_VARIANT=$(CHECK_VARIANT) checks a layout of GRADE=$(CHECK_GRADE_$(CHECK_VARIANT)), not of GRADE=$(GRADE))
 endif
 CHECKS_base := build/checks
 CHECKS_e1 := build/checks/e1
+CHECKS_g11 := build/checks/g11
 CHECK_RESULTS_base = $(TOP_RESULTS)
 CHECK_RESULTS_e1 = $(E1_RESULTS)
+CHECK_RESULTS_g11 = $(TOP_RESULTS)
 CHECK_SOURCES_base := .
 CHECK_SOURCES_e1 = $(ECO_SRC)
+CHECK_SOURCES_g11 = $(G11_SRC)
 CHECK_RTL_base = $(RTL)
 CHECK_RTL_e1 = $(E1_RTL)
+CHECK_RTL_g11 = $(G11_RTL)
 CHECK_SOURCE_TARGET_e1 := eco-sources
+CHECK_SOURCE_TARGET_g11 := g11-sources
 CHECKS = $(CHECKS_$(CHECK_VARIANT))
 CHECK_TOP = $(CHECK_RESULTS_$(CHECK_VARIANT))/$(CHECK_TOP_STAGE)
 CHECK_TOP_CHAINS = $(CHECK_RESULTS_$(CHECK_VARIANT))/scan_chains.txt
@@ -509,12 +550,26 @@ SLVT_PCT := 32
 SKEW_PS := 100
 IDLE_POWER_PCT := 15
 
+# the grade's core period for the testbench, and the other grade's, which the checks must refuse
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
+OTHER_GRADE := $(if $(filter g11,$(GRADE)),base,g11)
+OTHER_PERIOD_PS := $(CORE_PERIOD_PS_$(OTHER_GRADE))
+
+# final layouts of each grade, wherever the grade of this make
+PARTITION_RESULTS_base := build/aperture/results/asap7/eqc_aperture/base
+PARTITION_RESULTS_g11 := build/aperture_g11/results/asap7/eqc_aperture/g11
+TOP_RESULTS_base := build/top/results/asap7/eqc_top/base
+TOP_RESULTS_g11 := build/top_g11/results/asap7/eqc_top/g11
+
 flow_variable = $(shell $(call flow,$(1)) print-$(2) 2> /dev/null | sed -n 's/^$(2): //p')
 LIBERTY_slow = $(call flow_variable,aperture,SLOW_LIB_FILES)
 LIBERTY_fast = $(call flow_variable,aperture,FAST_LIB_FILES)
 CHECK_LEFS = $(call flow_variable,aperture,SC_LEF) $(call flow_variable,aperture,ADDITIONAL_LEFS)
+
+# The constraints read CORE_PERIOD_PS from the environment, which a make variable does not reach by itself.
 FLAT_INPUTS = TOP=eqc_top PARTITION=eqc_aperture TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef \
-  PARTITION_NETLIST=$(CHECK_PARTITION).v PARTITION_SPEF=$(CHECK_PARTITION).spef SDC=constraints/eqc_top.sdc
+  PARTITION_NETLIST=$(CHECK_PARTITION).v PARTITION_SPEF=$(CHECK_PARTITION).spef SDC=constraints/eqc_top.sdc \
+  CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 
 # flat timing across both levels, one session for each mode and corner
@@ -538,16 +593,19 @@ LEG_TABLE = python3 signoff/scripts/leg_table.py --top eqc_top --partition eqc_a
   --partition-def $(CHECK_PARTITION).def --lef $(CHECK_LEFS) \
   --setup $(CHECKS)/flat/func_slow/registers.tsv \
   --hold $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv \
-  --run '$(LEG_TABLE_RUN)'
+  --run '$(LEG_TABLE_RUN)' --period-ps $(CORE_PERIOD_PS)
 
-# release 1.0 writes the page of the documents, revision 2 a table under build
+# release 1.0 and grade G11 write pages of the documents, revision 2 a table under build
 LEG_TABLE_OUTPUT_base := doc/leg_table.rst
 LEG_TABLE_OUTPUT_e1 = $(CHECKS)/leg_table.rst
+LEG_TABLE_OUTPUT_g11 := doc/leg_table_g11.rst
+LEG_TABLE_REMAKE_g11 := --remake 'make GRADE=g11 signoff-leg-table'
 
 .PHONY: signoff-leg-table
 signoff-leg-table:
 	mkdir -p $(CHECKS)
-	$(LEG_TABLE) --top-def $(CHECK_TOP).def --output $(LEG_TABLE_OUTPUT_$(CHECK_VARIANT))
+	$(LEG_TABLE) --top-def $(CHECK_TOP).def --output $(LEG_TABLE_OUTPUT_$(CHECK_VARIANT)) \
+	  $(LEG_TABLE_REMAKE_$(CHECK_VARIANT))
 
 # Change E1 must leave every leg as released: the same stations, registers and routed wire on each layer,
 # and the same flat slack within LEG_SLACK_TOLERANCE_PS. The ECO adds flip-flops to the top's clock tree and
@@ -601,9 +659,74 @@ signoff-leg-table-fails:
 # skew and insertion delay across both levels, from the flat timing sessions
 .PHONY: signoff-clock-skew
 signoff-clock-skew:
-	python3 signoff/scripts/clock_skew.py --limit-ps $(SKEW_PS) \
+	python3 signoff/scripts/clock_skew.py --limit-ps $(SKEW_PS) --period-ps $(CORE_PERIOD_PS) \
 	  --sources $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_PARTITION).v $(CHECK_PARTITION).spef \
 	  --sessions $(FLAT_SESSIONS:%=$(CHECKS)/flat/%/registers.tsv)
+
+# Pin table of both levels against release 1.0's final DEFs: names, edges, directions, layers, positions and
+# sizes, the order along every edge, and the supply straps.
+RELEASE_PARTITION_RESULTS := $(PARTITION_RESULTS_base)
+RELEASE_TOP_RESULTS := $(TOP_RESULTS_base)
+PIN_TABLE = python3 signoff/scripts/pin_table.py --grade $(CHECK_VARIANT)
+PIN_TABLE_TOP = --level top $(RELEASE_TOP_RESULTS)/6_final.def $(CHECK_TOP).def
+
+.PHONY: signoff-pin-table signoff-pin-table-fails
+signoff-pin-table:
+	@test $(CHECK_VARIANT) != base || { echo "pin table: cannot run: release 1.0 is the reference"; exit 1; }
+	$(PIN_TABLE) --level partition $(RELEASE_PARTITION_RESULTS)/6_final.def $(CHECK_PARTITION).def $(PIN_TABLE_TOP)
+
+# the comparison must refuse a partition whose pin smp_i[3] has moved 0.288 um east, between its neighbours
+signoff-pin-table-fails:
+	mkdir -p $(CHECKS)/pin_table
+	awk '/^ +- smp_i\[3\] \+ NET / { pin = 1 } \
+	  pin && /\+ (FIXED|PLACED) \(/ { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 288; break }; pin = 0 } \
+	  { print }' $(CHECK_PARTITION).def > $(CHECKS)/pin_table/moved_pin.def
+	! cmp -s $(CHECK_PARTITION).def $(CHECKS)/pin_table/moved_pin.def
+	! $(PIN_TABLE) --level partition $(RELEASE_PARTITION_RESULTS)/6_final.def $(CHECKS)/pin_table/moved_pin.def \
+	  $(PIN_TABLE_TOP) > $(CHECKS)/pin_table/moved_pin.log
+	grep -E '^pin table: eqc_aperture: pin smp_i\[3\]: north edge, in, M[0-9]+ at .*; released north edge, in, ' \
+	  $(CHECKS)/pin_table/moved_pin.log
+	grep -E "^pin table: eqc_aperture: .* differ from release 1.0's in 1 place$$" $(CHECKS)/pin_table/moved_pin.log
+	grep -E "^pin table: eqc_top: .* equal release 1.0's$$" $(CHECKS)/pin_table/moved_pin.log
+	grep -x 'pin table: FAIL' $(CHECKS)/pin_table/moved_pin.log
+
+# Every check that takes the grade's period must refuse inputs of the other grade's: flat timing the
+# constraints with the core period pinned to it, clock skew and the leg table a session timed at it, and the
+# threshold mix the other grade's partition layout.
+REFUSED_PERIOD = clk $(if $(1),$(1) )$(OTHER_PERIOD_PS).0 ps.*, the grade's period is $(CORE_PERIOD_PS).0 ps$$
+
+.PHONY: signoff-period-fails
+signoff-period-fails:
+	rm -rf $(CHECKS)/other_period/flat
+	mkdir -p $(CHECKS)/other_period/flat/func_slow
+	sed -E 's/^set core_period .*/set core_period $(OTHER_PERIOD_PS).0/' constraints/eqc_top.sdc \
+	  > $(CHECKS)/other_period/pinned.sdc
+	! cmp -s constraints/eqc_top.sdc $(CHECKS)/other_period/pinned.sdc
+	! $(FLAT_INPUTS) SDC=$(CHECKS)/other_period/pinned.sdc MODE=func CORNER=slow LIBERTY='$(LIBERTY_slow)' \
+	  OUT=$(CHECKS)/other_period/flat/pinned $(TIMER) signoff/scripts/flat_timing.tcl \
+	  > $(CHECKS)/other_period/pinned.log
+	grep -E "^flat timing func slow: cannot run: the constraints give $(call REFUSED_PERIOD)" \
+	  $(CHECKS)/other_period/pinned.log
+	$(FLAT_INPUTS) CORE_PERIOD_PS=$(OTHER_PERIOD_PS) MODE=func CORNER=slow LIBERTY='$(LIBERTY_slow)' \
+	  OUT=$(CHECKS)/other_period/flat/func_slow $(TIMER) signoff/scripts/flat_timing.tcl \
+	  > $(CHECKS)/other_period/flat/func_slow/session.log || true
+	awk -F '\t' '$$1 == "clk" && $$2 == $(OTHER_PERIOD_PS) { found = 1 } END { exit !found }' \
+	  $(CHECKS)/other_period/flat/func_slow/clocks.tsv
+	! python3 signoff/scripts/clock_skew.py --limit-ps $(SKEW_PS) --period-ps $(CORE_PERIOD_PS) \
+	  --sources $(CHECK_TOP).v --sessions $(CHECKS)/other_period/flat/func_slow/registers.tsv \
+	  > $(CHECKS)/other_period/skew.log
+	grep -E "^clock skew: cannot run: func_slow timed $(call REFUSED_PERIOD,at)" $(CHECKS)/other_period/skew.log
+	! $(LEG_TABLE) --setup $(CHECKS)/other_period/flat/func_slow/registers.tsv \
+	  --hold $(CHECKS)/other_period/flat/func_slow/registers.tsv --top-def $(CHECK_TOP).def \
+	  --output $(CHECKS)/other_period/leg_table.rst > $(CHECKS)/other_period/leg_table.log
+	grep -E "^leg table: cannot run: .*clocks.tsv gives $(call REFUSED_PERIOD)" $(CHECKS)/other_period/leg_table.log
+	test ! -e $(CHECKS)/other_period/leg_table.rst
+	! python3 signoff/scripts/threshold_mix.py --limit-pct $(SLVT_PCT) --period-ps $(CORE_PERIOD_PS) \
+	  --netlist partition $(PARTITION_RESULTS_$(OTHER_GRADE))/6_final.v \
+	  --constraints partition $(PARTITION_RESULTS_$(OTHER_GRADE))/6_final.sdc \
+	  > $(CHECKS)/other_period/threshold_mix.log
+	grep -E "^threshold mix: cannot run: the partition layout was built with $(call REFUSED_PERIOD,at)" \
+	  $(CHECKS)/other_period/threshold_mix.log
 
 # partition utilization and the channels between the partitions
 .PHONY: signoff-partition-floorplan
@@ -612,11 +735,12 @@ signoff-partition-floorplan:
 	  --partition-def $(CHECK_PARTITION).def --partition-config $(APERTURE_CONFIG) --lef $(CHECK_LEFS) \
 	  --utilization-pct $(UTILIZATION_PCT) --tolerance-pct $(UTILIZATION_TOLERANCE_PCT) --channel-um $(CHANNEL_UM)
 
-# SLVT share of the cells at each level
+# SLVT share of the cells at each level, on layouts that the flow built at the grade's period
 .PHONY: signoff-threshold-mix
 signoff-threshold-mix:
-	python3 signoff/scripts/threshold_mix.py --limit-pct $(SLVT_PCT) \
-	  --netlist partition $(CHECK_PARTITION).v --netlist top $(CHECK_TOP).v
+	python3 signoff/scripts/threshold_mix.py --limit-pct $(SLVT_PCT) --period-ps $(CORE_PERIOD_PS) \
+	  --netlist partition $(CHECK_PARTITION).v --netlist top $(CHECK_TOP).v \
+	  --constraints partition $(CHECK_PARTITION).sdc --constraints top $(CHECK_TOP).sdc
 
 # Standard-cell power of the idle run against the workload, each in the window that the testbench
 # prints. The RTL's register bits are carried onto the netlists' register outputs by name.
@@ -628,10 +752,11 @@ signoff-idle-power: $(CHECK_SOURCE_TARGET)
 	for file in $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_PARTITION).v $(CHECK_PARTITION).spef; do \
 	  test -r $$file || { echo "idle power: cannot read $$file"; exit 1; }; done
 	mkdir -p $(CHECKS)/power
+	rm -f $(CHECKS)/power/workload.clock $(CHECKS)/power/idle.clock
 	for pair in workload:steady idle:idle; do \
 	  run=$${pair%:*}; window=$${pair#*:}; \
 	  $(RTL_DUMP_SIM) $(POWER_SOURCES) --top power_dump +test=$$run +case_dir=$(CHECK_SOURCES)/tests/cases \
-	    +vcd=$(CHECKS)/power/$$run.rtl.vcd \
+	    +period_ns=$(CORE_PERIOD_NS) +vcd=$(CHECKS)/power/$$run.rtl.vcd \
 	    > $(CHECKS)/power/$$run.log 2>&1 || { cat $(CHECKS)/power/$$run.log; exit 1; }; \
 	  grep -q '^BENCH PASS' $(CHECKS)/power/$$run.log || { echo "the $$run run did not pass"; exit 1; }; \
 	  set -- $$(sed -n "s/^FIGURE $${window}_start_ns //p; s/^FIGURE $${window}_end_ns //p" $(CHECKS)/power/$$run.log); \
@@ -639,12 +764,28 @@ signoff-idle-power: $(CHECK_SOURCE_TARGET)
 	  python3 signoff/scripts/activity_names.py --top eqc_top --partition eqc_aperture \
 	    --top-netlist $(CHECK_TOP).v --partition-netlist $(CHECK_PARTITION).v --lef $(CHECK_LEFS) \
 	    --vcd $(CHECKS)/power/$$run.rtl.vcd --scope power_dump/bench/dut --begin-ns $$1 --end-ns $$2 \
-	    --output $(CHECKS)/power/$$run.vcd || exit 1; \
+	    --clock clk --output $(CHECKS)/power/$$run.vcd | tee $(CHECKS)/power/$$run.names.log || exit 1; \
+	  sed -n 's/^activity names: clk period \([0-9.]*\) ps .*/\1/p' $(CHECKS)/power/$$run.names.log \
+	    > $(CHECKS)/power/$$run.clock; \
 	  rm $(CHECKS)/power/$$run.rtl.vcd; \
 	done
-	$(FLAT_INPUTS) LIBERTY='$(LIBERTY_slow)' SCOPE=dut WORKLOAD_VCD=$(CHECKS)/power/workload.vcd \
-	  IDLE_VCD=$(CHECKS)/power/idle.vcd LIMIT_PCT=$(IDLE_POWER_PCT) OUT=$(CHECKS)/power \
-	  $(TIMER) signoff/scripts/idle_power.tcl 2>&1 | tee $(CHECKS)/power/session.log
+	$(IDLE_POWER_INPUTS) OUT=$(CHECKS)/power $(TIMER) signoff/scripts/idle_power.tcl 2>&1 \
+	  | tee $(CHECKS)/power/session.log
+
+IDLE_POWER_INPUTS = $(FLAT_INPUTS) LIBERTY='$(LIBERTY_slow)' SCOPE=dut WORKLOAD_VCD=$(CHECKS)/power/workload.vcd \
+  IDLE_VCD=$(CHECKS)/power/idle.vcd WORKLOAD_CLOCK_PS=$$(cat $(CHECKS)/power/workload.clock) \
+  IDLE_CLOCK_PS=$$(cat $(CHECKS)/power/idle.clock) LIMIT_PCT=$(IDLE_POWER_PCT)
+
+# The check must refuse this grade's runs against the constraints read at the other grade's period, for the
+# power of the clock tree would then be taken at a clock that the runs did not have.
+.PHONY: signoff-idle-power-fails
+signoff-idle-power-fails:
+	mkdir -p $(CHECKS)/other_period/power
+	! $(IDLE_POWER_INPUTS) CORE_PERIOD_PS=$(OTHER_PERIOD_PS) OUT=$(CHECKS)/other_period/power \
+	  $(TIMER) signoff/scripts/idle_power.tcl > $(CHECKS)/other_period/power.log 2>&1
+	grep -E '^idle power: clk at $(OTHER_PERIOD_PS).0 ps in the constraints' $(CHECKS)/other_period/power.log
+	grep -E "^idle power: FAIL, the workload run's clock is not the constraints' clock$$" \
+	  $(CHECKS)/other_period/power.log
 
 # Each scan chain's flip-flops by the clock port that their clock pin is traced back to, from the netlists.
 # A chain that mixes clk and reg_clk fails, and so does a chain that differs from the chain lists.
@@ -723,16 +864,20 @@ signoff-scan-shift-fails:
 signoff-xcheck: $(CHECK_SOURCE_TARGET)
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SOURCES=$(CHECK_SOURCES) tests/xcheck.sh
 
-# every project check runs, and the last line counts them; revision 2 also compares its legs with release 1.0
+# Every project check runs, and the last line counts them. Revision 2 also compares its legs with release
+# 1.0, and grade G11 its pin table.
 SIGNOFF_SCRIPTS_base := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-partition-floorplan \
   signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift signoff-xcheck
 SIGNOFF_SCRIPTS_e1 := signoff-flat-timing signoff-leg-table signoff-leg-changes signoff-clock-skew \
   signoff-partition-floorplan signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift \
   signoff-xcheck
+SIGNOFF_SCRIPTS_g11 := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-pin-table \
+  signoff-partition-floorplan signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift \
+  signoff-xcheck
 
 .PHONY: signoff-scripts
 signoff-scripts:
-	@echo "project checks of the top's layout $(CHECK_VARIANT), into $(CHECKS)"; \
+	@echo "project checks of the layouts $(CHECK_VARIANT) with clk at $(CORE_PERIOD_PS) ps, into $(CHECKS)"; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_SCRIPTS_$(CHECK_VARIANT)); do \
 	  echo "== $$step"; \
@@ -742,22 +887,42 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of every level from the sources, release 1.0 and then change E1 on its routed top: the partition
-# first, since each top's levels check needs its passing run on the same GDS. Every run and both sets of
-# project checks go ahead after a failure, and the last line counts them.
-SIGNOFF_LEVELS := eqc_aperture:$(NUM_CORES) eqc_top:8 eqc_top_e1:8
+# Sign-off of every level from the sources: release 1.0, change E1 on its routed top, then both levels of
+# grade G11, which a make at GRADE=g11 builds and signs off. Each partition goes first, since its top's levels
+# check needs its passing run on the same GDS. Every run and every set of project checks goes ahead after a
+# failure, and the last line counts them. SIGNOFF_FLAGS (--release for a release) is given to every run.
+SIGNOFF_LEVELS := eqc_aperture:8:base eqc_top:12:base eqc_top_e1:12:base eqc_aperture_g11:8:g11 eqc_top_g11:12:g11
+SIGNOFF_CHECKS := base:base e1:base g11:g11
+SIGNOFF_FLAGS ?=
+
+# Sign-off and hand-off are made at GRADE=base, whose folders are release 1.0's, and reach the other grades
+# through makes of their own.
+.PHONY: grade-base
+grade-base:
+	@test $(GRADE) = base || { echo "cannot run at GRADE=$(GRADE): give GRADE=base, which reaches every grade"; exit 1; }
+
+# one sign-off run, of configuration SIGNOFF_LEVEL on SIGNOFF_JOBS threads
+.PHONY: signoff-level
+signoff-level:
+	signoff run signoff/$(SIGNOFF_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_LEVEL)
+
+.PHONY: g11-build
+g11-build:
+	$(MAKE) --no-print-directory GRADE=g11 aperture-gds aperture-views top-gds g11-sources
 
 .PHONY: signoff
-signoff: aperture-gds aperture-views top-gds e1-finish e1-gds eco-sources
+signoff: grade-base aperture-gds aperture-views top-gds e1-finish e1-gds eco-sources g11-build
 	@passed=0; failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  name=$${level%:*}; \
-	  if signoff run signoff/$$name.toml -j $${level#*:} --out build/signoff/$$name; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== sign-off of $$name FAILED"; fi; \
+	  set -- $${level//:/ }; \
+	  if $(MAKE) --no-print-directory GRADE=$$3 signoff-level SIGNOFF_LEVEL=$$1 SIGNOFF_JOBS=$$2; then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== sign-off of $$1 FAILED"; fi; \
 	done; \
-	for variant in base e1; do \
-	  if $(MAKE) --no-print-directory signoff-scripts CHECK_VARIANT=$$variant; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== project checks of $$variant FAILED"; fi; \
+	for checks in $(SIGNOFF_CHECKS); do \
+	  set -- $${checks//:/ }; \
+	  if $(MAKE) --no-print-directory GRADE=$$2 signoff-scripts CHECK_VARIANT=$$1; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== project checks of $$1 FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -814,21 +979,37 @@ e1-handoff-views: $(TOP)/e1_handoff_views.done
 e1-mode-sdc: $(TOP)/e1_modes.done
 
 # Every view of both levels, from the databases that sign-off reads, with revision 2 of the top (change E1)
-# beside release 1.0 under the name eqc_top_r2. HANDOFF_RUN names the run that made the layouts, and
-# HANDOFF_E1_RUN the run of the ECO.
+# beside release 1.0 under the name eqc_top_r2, and both levels of grade G11 under names with _g11.
+# HANDOFF_RUN names the run that made the layouts, HANDOFF_E1_RUN the run of the ECO and HANDOFF_G11_RUN
+# that of grade G11.
 HANDOFF := build/handoff
 HANDOFF_RUN ?= unrecorded
 HANDOFF_E1_RUN ?= unrecorded
+HANDOFF_G11_RUN ?= unrecorded
 HANDOFF_E1_VIEWS := .lef _slow.lib _fast.lib _func.sdc _shift.sdc
+HANDOFF_G11_PARTITION := $(PARTITION_RESULTS_g11)
+HANDOFF_G11_TOP := $(TOP_RESULTS_g11)
+HANDOFF_G11_PARTITION_VIEWS := .lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc
+HANDOFF_G11_TOP_VIEWS := .lef _slow.lib _fast.lib _func.sdc _shift.sdc
+HANDOFF_LAYOUT := .gds .v .spef
 HANDOFF_FILES := eqc_top.gds eqc_aperture.gds eqc_top.lef eqc_aperture.lef eqc_top_slow.lib eqc_top_fast.lib \
   eqc_aperture_slow.lib eqc_aperture_typical.lib eqc_aperture_fast.lib eqc_top.v eqc_aperture.v eqc_top.spef \
   eqc_aperture.spef eqc_top_func.sdc eqc_top_shift.sdc eqc_aperture_func.sdc eqc_aperture_shift.sdc \
-  eqc_top_r2.gds eqc_top_r2.v eqc_top_r2.spef $(HANDOFF_E1_VIEWS:%=eqc_top_r2%)
-HANDOFF_RULE := ========================== ============ ================================================================
+  eqc_top_r2.gds eqc_top_r2.v eqc_top_r2.spef $(HANDOFF_E1_VIEWS:%=eqc_top_r2%) \
+  $(addprefix eqc_aperture_g11,$(HANDOFF_LAYOUT) $(HANDOFF_G11_PARTITION_VIEWS)) \
+  $(addprefix eqc_top_g11,$(HANDOFF_LAYOUT) $(HANDOFF_G11_TOP_VIEWS))
+HANDOFF_RULE := ============================== ============ ================================================================
+
+# the views of grade G11, each level's at the grade's period
+.PHONY: g11-handoff-views
+g11-handoff-views:
+	$(MAKE) --no-print-directory GRADE=g11 aperture-gds aperture-views aperture-mode-sdc top-gds top-handoff-views \
+	  top-mode-sdc
+
 
 .PHONY: handoff handoff-manifest
-handoff: aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc top-mode-sdc e1-finish e1-gds \
-  e1-handoff-views e1-mode-sdc
+handoff: grade-base aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc top-mode-sdc e1-finish \
+  e1-gds e1-handoff-views e1-mode-sdc g11-handoff-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eqc_top.gds
@@ -844,6 +1025,13 @@ handoff: aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc
 	cp $(E1_RESULTS)/6_final.v $(HANDOFF)/eqc_top_r2.v
 	cp $(E1_RESULTS)/6_final.spef $(HANDOFF)/eqc_top_r2.spef
 	for view in $(HANDOFF_E1_VIEWS); do cp $(E1_RESULTS)/eqc_top$$view $(HANDOFF)/eqc_top_r2$$view || exit 1; done
+	for view in $(HANDOFF_LAYOUT); do \
+	  cp $(HANDOFF_G11_PARTITION)/6_final$$view $(HANDOFF)/eqc_aperture_g11$$view && \
+	  cp $(HANDOFF_G11_TOP)/6_final$$view $(HANDOFF)/eqc_top_g11$$view || exit 1; \
+	done
+	for view in $(HANDOFF_G11_PARTITION_VIEWS); do \
+	  cp $(HANDOFF_G11_PARTITION)/eqc_aperture$$view $(HANDOFF)/eqc_aperture_g11$$view || exit 1; done
+	for view in $(HANDOFF_G11_TOP_VIEWS); do cp $(HANDOFF_G11_TOP)/eqc_top$$view $(HANDOFF)/eqc_top_g11$$view || exit 1; done
 	$(MAKE) --no-print-directory handoff-manifest
 
 handoff-manifest:
@@ -856,12 +1044,14 @@ handoff-manifest:
 	  echo "Sources: commit $$commit$${changes:+, with uncommitted changes}"; \
 	  echo "Layout: run $(HANDOFF_RUN)"; \
 	  echo "Revision 2 (change E1, files eqc_top_r2): run $(HANDOFF_E1_RUN), on the top of release 1.0"; \
+	  echo "Grade G11 (clk at $(CORE_PERIOD_PS_g11) ps, files eqc_aperture_g11 and eqc_top_g11): run $(HANDOFF_G11_RUN)," \
+	    "both levels from revision 2's sources"; \
 	  echo; \
 	  echo "$(HANDOFF_RULE)"; \
-	  printf '%-26s %12s %s\n' file bytes sha256; \
+	  printf '%-30s %12s %s\n' file bytes sha256; \
 	  echo "$(HANDOFF_RULE)"; \
 	  for file in $(HANDOFF_FILES); do \
-	    printf '%-26s %12s %s\n' $$file $$(stat -c %s $(HANDOFF)/$$file) $$(sha256sum < $(HANDOFF)/$$file | cut -d ' ' -f 1); \
+	    printf '%-30s %12s %s\n' $$file $$(stat -c %s $(HANDOFF)/$$file) $$(sha256sum < $(HANDOFF)/$$file | cut -d ' ' -f 1); \
 	  done; \
 	  echo "$(HANDOFF_RULE)"; \
 	} > $(HANDOFF)/MANIFEST.new && mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST

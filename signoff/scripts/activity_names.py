@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--begin-ns", type=float, required=True)
     parser.add_argument("--end-ns", type=float, required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--clock", help="a port of the design whose period in the window is reported")
     arguments = parser.parse_args()
 
     try:
@@ -132,6 +133,14 @@ def main():
     if not variables:
         print(f"activity names: cannot run: {arguments.vcd} has nothing below {arguments.scope}")
         return 1
+
+    clock_code = None
+    if arguments.clock:
+        if ((), arguments.clock) not in variables:
+            print(f"activity names: cannot run: {arguments.vcd} has no {arguments.clock} below {arguments.scope}")
+            return 1
+        clock_code = variables[((), arguments.clock)][0]
+    rises = []
 
     # netlist pins, each from one bit of an RTL variable or a whole variable
     targets = {}
@@ -243,6 +252,8 @@ def main():
             raw, code = line[0].lower(), line[1:].strip()
         else:
             continue
+        if code == clock_code and started and raw[-1] == "1":
+            rises.append(time)
         if code not in targets:
             continue
         if started:
@@ -253,6 +264,13 @@ def main():
     if time < end:
         print(f"activity names: cannot run: {arguments.vcd} ends at {time / 1000:.1f} ns, before {arguments.end_ns} ns")
         return 1
+
+    if clock_code is not None:
+        if len(rises) < 2:
+            print(f"activity names: cannot run: {arguments.clock} does not toggle in the window")
+            return 1
+        period = (rises[-1] - rises[0]) / (len(rises) - 1)
+        print(f"activity names: {arguments.clock} period {period:.3f} ps over {len(rises) - 1} cycles")
 
     share = 100.0 * mapped_registers / registers if registers else 0.0
     print(f"activity names: {mapped_registers} of {registers} register bits ({share:.1f}%) and "

@@ -107,6 +107,25 @@ if {[catch {
   read_sdc [readable [required SDC]]
   set_propagated_clock [all_clocks]
 
+  # The core clock of mode func must be the grade's, since every slack below is taken against it. The
+  # constraints run in this scope, so the names here must differ from theirs.
+  set clk [get_clocks -quiet clk]
+  if {![llength $clk]} {
+    error "the constraints define no clock clk"
+  }
+  set clk_period [get_property $clk period]
+  set grade_period [required CORE_PERIOD_PS]
+  if {$mode eq "func" && abs($clk_period - $grade_period) > 0.05} {
+    error [format "the constraints give clk %.1f ps in mode func, the grade's period is %.1f ps" \
+      $clk_period $grade_period]
+  }
+  set file [open $out/clocks.tsv w]
+  puts $file "clock\tperiod_ps"
+  foreach clock [all_clocks] {
+    puts $file "[get_name $clock]\t[get_property $clock period]"
+  }
+  close $file
+
   # The memories have a typical view only. The partition's constraints give them 10% both ways at
   # every corner, and the flat run keeps that.
   set memories [get_lib_cells -quiet */fakeregfile_*]
@@ -129,7 +148,8 @@ foreach check $checks {
   set worst [worst_slack -$check]
   set total [total_negative_slack -$check]
   puts $summary "$name\t$worst\t$total"
-  puts [format "flat timing %s %s %s: worst slack %.2f ps, total negative %.2f ps" $mode $corner $name $worst $total]
+  puts [format "flat timing %s %s %s: worst slack %.2f ps, total negative %.2f ps, clk at %.1f ps" \
+    $mode $corner $name $worst $total $clk_period]
   if {$worst < 0} {
     incr failed
   }

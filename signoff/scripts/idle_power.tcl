@@ -33,9 +33,32 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc [readable [required SDC]]
   set_propagated_clock [all_clocks]
+  # the constraints run in this scope, so these names must differ from theirs
+  set clk_period [get_property [get_clocks clk] period]
+  set grade_period [required CORE_PERIOD_PS]
+  foreach run {workload idle} {
+    set dumped($run) [required [string toupper $run]_CLOCK_PS]
+  }
 } message]} {
   puts "idle power: cannot run: $message"
   exit 1
+}
+
+# Clock power is taken at the constraints' period and the rest from the dumps, so both runs' clock must be
+# the grade's. A dump at another period would scale the two parts differently.
+puts [format "idle power: clk at %.1f ps in the constraints, the grade's %.1f ps" $clk_period $grade_period]
+if {abs($clk_period - $grade_period) > 0.05} {
+  puts "idle power: FAIL, the constraints do not follow the grade"
+  exit 1
+}
+foreach run {workload idle} {
+  set offset [expr {100.0 * abs($dumped($run) - $clk_period) / $clk_period}]
+  puts [format "idle power: %s run with clk at %.1f ps, %.2f%% from the constraints, at most 1%%" \
+    $run $dumped($run) $offset]
+  if {$offset > 1.0} {
+    puts "idle power: FAIL, the $run run's clock is not the constraints' clock"
+    exit 1
+  }
 }
 
 # power of each run over its window, standard cells alone

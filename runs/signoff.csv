@@ -21,18 +21,18 @@ eqc_aperture_g11,bench_idle_end_ns,7330.74
 eqc_aperture_g11,bench_idle_start_ns,3445.41
 eqc_aperture_g11,bench_steady_end_ns,12378.3
 eqc_aperture_g11,bench_steady_start_ns,641.502
-eqc_aperture_g11,cell_area_um2,5074.51
+eqc_aperture_g11,cell_area_um2,5076.22
 eqc_aperture_g11,core_area_um2,10137.1
 eqc_aperture_g11,die_area_um2,11025.6
 eqc_aperture_g11,excepted_endpoints,0
 eqc_aperture_g11,exceptions,2
-eqc_aperture_g11,hold_slack_ns,0.009586
+eqc_aperture_g11,hold_slack_ns,0.009641
 eqc_aperture_g11,period_ns,0.908
-eqc_aperture_g11,power_mw,49.8752
-eqc_aperture_g11,setup_slack_ns,0.022849
+eqc_aperture_g11,power_mw,49.8434
+eqc_aperture_g11,setup_slack_ns,0.043759
 eqc_aperture_g11,synth_cells,29000
 eqc_aperture_g11,timed_endpoints,25956
-eqc_aperture_g11,wire_length_um,135293
+eqc_aperture_g11,wire_length_um,134310
 eqc_top,bench_cycles_per_symbol,2
 eqc_top,bench_idle_end_ns,8073.5
 eqc_top,bench_idle_start_ns,3794.5
@@ -69,3 +69,21 @@ eqc_top_e1,setup_slack_ns,0.044102
 eqc_top_e1,synth_cells,45658
 eqc_top_e1,timed_endpoints,39185
 eqc_top_e1,wire_length_um,338007
+eqc_top_g11,bench_cycles_per_symbol,2
+eqc_top_g11,bench_idle_end_ns,7330.74
+eqc_top_g11,bench_idle_start_ns,3445.41
+eqc_top_g11,bench_steady_end_ns,12378.3
+eqc_top_g11,bench_steady_start_ns,641.502
+eqc_top_g11,cell_area_um2,8023.74
+eqc_top_g11,core_area_um2,113408
+eqc_top_g11,die_area_um2,114988
+eqc_top_g11,excepted_endpoints,1807
+eqc_top_g11,exceptions,11
+eqc_top_g11,hold_slack_ns,0.008606
+eqc_top_g11,max_delays_ns,0.908
+eqc_top_g11,period_ns,0.908
+eqc_top_g11,power_mw,438.509
+eqc_top_g11,setup_slack_ns,0.028331
+eqc_top_g11,synth_cells,46466
+eqc_top_g11,timed_endpoints,39185
+eqc_top_g11,wire_length_um,327038

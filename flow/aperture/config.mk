@@ -20,6 +20,13 @@ ifeq ($(FLOW_VARIANT),g11)
 export SYNTH_EFFORT = high
 endif
 
+# The router's timer takes slower arcs of the AO and OA cells (up to 16 ps a cell) once a mode's case
+# analysis is set than in the flow's reading, where scan_en is free. G11's repairs keep 25 ps of setup
+# margin, so that the partition's paths meet 908 ps in mode func in the flat timing too (run g3).
+ifeq ($(FLOW_VARIANT),g11)
+export SETUP_SLACK_MARGIN = 25
+endif
+
 # The platform assigns its list after this file is read; DFFHQx4 has no scan twin, so it is barred here and
 # the flip-flops map to DFFHQN, which the scan swap replaces by SDFH.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

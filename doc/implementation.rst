@@ -997,6 +997,67 @@ throughout.
      - 63
      - 80
 
+Speed grade G11
+---------------
+
+Grade G11 builds both levels again from revision 2's sources at a core period of 908 ps
+(``make GRADE=g11``), in release 1.0's floorplan, macro, pin and grid scripts, so that the outline,
+pins, partition and macro places, channels and layers are release 1.0's. The grade has its own
+build folders (``build/aperture_g11``, ``build/top_g11``) and flow variant ``g11``, and its sources
+are a copy in ``build/g11/src``: revision 2's copy with the grade's testbench patch
+``g11/tb.patch`` (``g11/g11.mk``). The flow passes ``CORE_PERIOD_PS`` to every stage, and the top's
+flow reads the G11 partition's abstract, timing views and GDS (``PARTITION_VIEWS``). Release 1.0
+and revision 2 keep their folders, and their constraints as read are unchanged: the mode
+constraints written from release 1.0's layouts after the change equal those written before it,
+byte for byte, and the rebuilt netlists and SPEF have release 1.0's sha256.
+
+Two settings of the partition's variant differ from release 1.0's (``flow/aperture/config.mk``).
+Synthesis maps at high effort (``SYNTH_EFFORT``), and the repairs keep 25 ps of setup margin
+(``SETUP_SLACK_MARGIN``). The top keeps release 1.0's settings.
+
+.. list-table:: G11 at each stage (runs g1 to g3, ``runs/g11.rst``)
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - cells at synthesis, cell area
+     - 29,003, 4,872.1 um² (30,176 and 4,965.6 um² at default effort)
+     - 46,474, 6,811.3 um²
+   * - worst setup at placement, ideal clocks
+     - +40.0 ps, inside the odd and even rotators of the FFT
+     - −45.1 ps, ``u_broadcast.timer`` to the inverse transform's delay lines
+   * - routed utilization
+     - 55.3% (target 54% within 2)
+     - 
+   * - SLVT cells
+     - 10.8% of 30,910
+     - 6.8% of 52,738
+   * - hold buffers
+     - 448
+     - 2,748
+
+The worst path of each class at placement, with ideal clocks, is written by
+``make GRADE=g11 aperture-path-classes top-path-classes`` and listed in ``runs/g11.rst``. Every
+class but the top's datapath was inside the period at placement, memory reads and clock-gate
+enables by more than 500 ps. The top's worst placed path runs from the broadcast timer, whose
+net reaches many delay-line enables, and the repairs after the tree closed it.
+
+Synthesis at the default effort gave the partition 2.9% more cell area at 908 ps than at 1000 ps,
+and 56.3% utilization routed, outside the target's two points. High effort gave 94 um² less at
+synthesis and 55.3% routed. Mapping for area (``-goal area``) gave only 20 um² less. The R, L and
+SL variants of a cell share a footprint, so the repairs' Vt swaps cost no area: the setup margin
+of 25 ps raised the SLVT share from 10.5% to 10.8% and the cell area by 2 um².
+
+The margin answers a difference of the router's own timer. Once a mode's case analysis is set
+(``scan_en`` low in ``func``), it times some AO and OA cells by slower arcs than in the flow's
+reading, where ``scan_en`` is free: on the partition's worst path in run g2, an AO332 went from
+58.2 to 73.9 ps and an AO32 from 38.6 to 45.6 ps. The sign-off timer gives 58.2 ps in both
+readings. The flow repaired the partition to +13 ps in its reading, and the flat timing, which
+reads mode ``func``, gave −9.1 ps in all eight copies while sign-off gave the same path +26.7 ps.
+With the margin the flat timing gives +12.9 ps.
+
+
 Flow
 ----
 

@@ -74,5 +74,86 @@ top, unchanged, was rebuilt on the new partition's views.
      - not run
      - 49.9 mW
 
-Sign-off of the g2 partition without the function checks (22 checks) passed. The top was not
-changed between g1 and g2.
+Sign-off of the g2 partition without the function checks (22 checks) passed, and its whole run
+gave SIGNOFF PASS with ``--record``::
+
+    PASS  mutants      2 of 2 items passed, 590 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS eqc_aperture_g11: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's place and route in g1 and g2 had read release 1.0's partition: the top's
+``flow/top/layout.mk`` defaults ``PARTITION_VIEWS`` to release 1.0's folder, and the G11 variant
+did not set it. Sign-off's timing had used the G11 partition's views all along (the
+configuration names them), so its slack passed, but the whole run of the top failed ``lvs``::
+
+    FAIL  lvs          1 of 3 items passed, 198 s
+            fail gds/cells: 1 cells differ between the GDS and the database: eqc_aperture is not drawn as in its library
+
+The grade's flow variables now set ``PARTITION_VIEWS`` to the G11 partition. The rebuilt top
+(still run g2) gave SIGNOFF PASS in its whole run (29 checks, ``--record``): setup +28.3 ps,
+hold +8.6 ps, static drop 1.43% at 438.5 mW.
+
+Run g3: setup margin for the flat timing
+----------------------------------------
+
+The project checks on the g2 layouts passed 9 of 10. Flat timing failed in mode ``func`` at the
+slow corner with −9.13 ps (total −145.3 ps), on one path inside the partition in all eight copies
+(``u_fft_even.g_stage[1].g_general.u_rotate.bq_q[2]`` to ``iq_low[20]``), which sign-off had at
++26.7 ps. The same path timed in the router's own timer on the partition alone gave:
+
+.. list-table:: ``bq_q[2]`` to ``iq_low[20]``, partition g2, slow corner
+   :header-rows: 1
+
+   * - timer, reading, parasitics
+     - AO32 ``_40692_``
+     - AO332 ``_49296_``
+     - slack
+   * - router, mode ``func``, flow's SPEF
+     - 45.6 ps
+     - 73.9 ps
+     - −9.1 ps
+   * - router, flow's reading (``scan_en`` free), flow's SPEF
+     - 38.6 ps
+     - 58.2 ps
+     - +14.1 ps
+   * - sign-off timer, mode ``func``, flow's SPEF
+     - 38.4 ps
+     - 58.2 ps
+     - +17.9 ps
+   * - sign-off timer, mode ``func``, sign-off's SPEF
+     - 
+     - 
+     - +26.7 ps
+
+Under the mode's case analysis the router's timer takes slower arcs of these cells; the sign-off
+timer does not. The flow repairs in its own reading, so the flat check (which runs in the router's
+timer, mode by mode) sees paths that the flow left at +13 ps as failing. The partition's G11
+repairs now keep a setup margin of 25 ps (``SETUP_SLACK_MARGIN``). The repairs met it by Vt swaps,
+at 2 um² more cell area (55.3%), SLVT from 10.5% to 10.8%.
+
+.. list-table:: Partition g2 and g3
+   :header-rows: 1
+
+   * - item
+     - g2
+     - g3
+   * - flat timing, func slow setup / fast hold
+     - −9.13 / +8.74 ps
+     - +12.91 / +8.96 ps
+   * - partition sign-off setup / hold
+     - +22.8 / +9.6 ps
+     - +43.8 / +9.6 ps
+   * - routed utilization
+     - 55.3%
+     - 55.3%
+   * - hold buffers
+     - 461
+     - 448
+
+The project checks on the g3 layouts pass 10 of 10 (``make GRADE=g11 signoff-scripts``): flat
+setup +12.91 ps and hold +8.96 ps, skew 32.4 ps slow and 27.6 ps fast across both levels
+(insertion 310.8 ps), three stations on all 16 legs, both pin tables equal release 1.0's (129
+partition pins and 38 straps, 314 top pins and 83 straps), utilization 55.3%, SLVT 10.8% and
+6.8%, idle power 2.6% of full load with both runs at 908.0 ps, 40 chains with no mixed clock, the
+shift through every chain on each clock, and the four-state reset run. The partition's and
+the top's sign-off records were written again from partial runs with ``--record``.

@@ -72,3 +72,9 @@ g1,2026-12-26,eqc_aperture_g11,sign-off slack and electrical (pass at 908 ps; ro
 g1,2026-12-26,eqc_top_g11,sign-off slack and electrical (pass at 908 ps; on partition g1),22.8,0,9.7,0,,
 g1a,2026-12-26,eqc_aperture_g11,detailed route (synthesis for area: routed utilization 56.1%; not kept),,,,0,,5688
 g2,2026-12-26,eqc_aperture_g11,sign-off without function checks (22 pass; synthesis at high effort; utilization 55.3%),22.8,0,9.6,0,0,5608
+g2,2026-12-26,eqc_aperture_g11,sign-off (pass; whole run with --record),22.8,0,9.6,0,0,5608
+g2,2026-12-26,eqc_top_g11,sign-off (fail: lvs; top built on release 1.0's partition views),,,,0,,
+g2,2026-12-26,eqc_top_g11,sign-off (pass; whole run with --record; top rebuilt on the G11 partition; ir 1.43%),28.3,0,8.6,0,0,
+g2,2026-12-26,both g11,project checks (fail: flat timing -9.13 ps in the partition; 9 of 10),-9.1,-145.3,8.7,,,
+g3,2026-12-26,eqc_aperture_g11,sign-off without drc and mutants (pass; 25 ps setup margin; --record),43.8,0,9.6,0,,5610
+g3,2026-12-26,both g11,project checks (pass; 10 of 10; flat +12.9 ps),12.9,0,9.0,,,

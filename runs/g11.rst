@@ -6,6 +6,21 @@ Both levels were built from revision 2's sources at 908 ps (``make GRADE=g11``),
 synthesis script reads the grade's period like every other reading of the constraints; the
 placed partition carries a clock of 908.0 ps (``make GRADE=g11 check-period``).
 
+Release 1.0's constraints as read
+---------------------------------
+
+The constraints now take the core period from ``CORE_PERIOD_PS`` (1000 ps when it is not set). The
+mode constraints that the hand-off writes from release 1.0's layouts were saved from run c4's
+build, and written again after the change (``make aperture-mode-sdc top-mode-sdc``, which also
+rebuilt both levels of release 1.0 from synthesis). Each file is the same, byte for byte::
+
+    6bb0b32797842fe7c564f3b79f804b03f50941b34a811a18a8eafef40398d522  eqc_aperture_func.sdc
+    c38103566f6fbe7a892a1e5785ae164ba4a04b4a23188fbf4d34395b03bbc6f6  eqc_aperture_shift.sdc
+    1052f3f2d176294d9456077d0cc1e01335aeac7c156d29272c3b9b76a330c59b  eqc_top_func.sdc
+    fa9acf949db5ff2cd965b126ed18aeeeeee2370e588234cb13ea246c53356f2b  eqc_top_shift.sdc
+
+The rebuilt final netlists and SPEF of both levels have the sha256 of run c4's manifest.
+
 Run g1: default settings
 ------------------------
 

@@ -78,3 +78,5 @@ g2,2026-12-26,eqc_top_g11,sign-off (pass; whole run with --record; top rebuilt o
 g2,2026-12-26,both g11,project checks (fail: flat timing -9.13 ps in the partition; 9 of 10),-9.1,-145.3,8.7,,,
 g3,2026-12-26,eqc_aperture_g11,sign-off without drc and mutants (pass; 25 ps setup margin; --record),43.8,0,9.6,0,,5610
 g3,2026-12-26,both g11,project checks (pass; 10 of 10; flat +12.9 ps),12.9,0,9.0,,,
+g3,2026-12-26,eqc_aperture_g11,sign-off (pass; whole run with --record),43.8,0,9.6,0,0,5610
+g3,2026-12-26,eqc_top_g11,sign-off without drc mutants gatesim coverage rtl (24 pass; --record; ir 1.42%),21.5,0,9.0,0,,

@@ -74,16 +74,16 @@ eqc_top_g11,bench_idle_end_ns,7330.74
 eqc_top_g11,bench_idle_start_ns,3445.41
 eqc_top_g11,bench_steady_end_ns,12378.3
 eqc_top_g11,bench_steady_start_ns,641.502
-eqc_top_g11,cell_area_um2,8023.74
+eqc_top_g11,cell_area_um2,8091.11
 eqc_top_g11,core_area_um2,113408
 eqc_top_g11,die_area_um2,114988
 eqc_top_g11,excepted_endpoints,1807
 eqc_top_g11,exceptions,11
-eqc_top_g11,hold_slack_ns,0.008606
+eqc_top_g11,hold_slack_ns,0.009011
 eqc_top_g11,max_delays_ns,0.908
 eqc_top_g11,period_ns,0.908
-eqc_top_g11,power_mw,438.509
-eqc_top_g11,setup_slack_ns,0.028331
+eqc_top_g11,power_mw,438.698
+eqc_top_g11,setup_slack_ns,0.021483
 eqc_top_g11,synth_cells,46466
 eqc_top_g11,timed_endpoints,39185
-eqc_top_g11,wire_length_um,327038
+eqc_top_g11,wire_length_um,321958

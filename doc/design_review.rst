@@ -343,8 +343,8 @@ flow, checks and testbench before any design work.
      - The locked limits of ``eqc_top_g11`` hold every maximum delay at 0.909 ns at most, and the
        four port budgets (samples, soft symbols, register port in and out) in modes ``func`` and
        ``shift``. The constraints set each bound to one core period, 908 ps.
-     - sign-off ``sdc`` and ``slack`` on ``eqc_top_g11``; ``slack`` in run g1: setup +22.8 ps,
-       hold +9.7 ps
+     - sign-off ``sdc`` and ``slack`` on ``eqc_top_g11``, in its release run (c5): setup +21.5 ps,
+       hold +9.0 ps
    * - G11-4
      - The plan asked for G11's pin-order page to equal release 1.0's, but that page also holds
        the port budgets, which state 1.0 GHz and a reset bound of 1000 ps. Either the two pages

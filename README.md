@@ -16,8 +16,84 @@ south row flipped, each with its three register files, and the spine with the co
 transform, slicer and error transform between them. The soft output and register port are on
 the east edge.
 
-Two revisions stand side by side. Release 1.0 is revision 1. Release 1.1 is revision 2, which
-ends training on its own (change E1) and is made as an ECO on the routed top of release 1.0.
+Two revisions and two speed grades stand side by side. Release 1.0 is revision 1. Release 1.1 is
+revision 2, which ends training on its own (change E1) and is made as an ECO on the routed top of
+release 1.0. Release 1.2 adds speed grade G11: revision 2 at 1.1 GHz, both levels built again in
+release 1.0's outline, pins and port budgets.
+
+## Release 1.2
+
+**Release 1.2 adds grade G11, built from the sources of commit b692bff.** G11 runs the core clock
+at 908 ps (1.101 GHz, against a bound of 909 ps), so that the soft output carries 550 MBd, and
+drops into the chip's floorplan in place of the 1.0 GHz grade: the partition and top outlines,
+every pin's name, edge, layer, position and order, the partition and memory places, the channels,
+the grid and the port budgets are release 1.0's (`doc/specification.rst`, Speed grade G11). It is
+a new implementation of both levels from synthesis to GDS, not an ECO, from revision 2's sources
+with one testbench patch of its own (`g11/tb.patch`). `make GRADE=g11` builds it in build folders
+and a flow variant of its own, and the core period is one variable, `CORE_PERIOD_PS` (1000 ps by
+default, 908 ps in G11), read by every reading of both constraint files, by the project's checks,
+the hand-off's views and the testbench. Release 1.0 and revision 2 build as before, and their
+constraints as read are unchanged (`runs/g11.rst`).
+
+![routed G11 top](doc/images/top_routed_g11.png)
+
+The routed G11 top (run c5, `make GRADE=g11 top-routed-picture`), in release 1.0's floorplan.
+
+The partition's G11 variant maps at high synthesis effort and keeps 25 ps of setup margin in its
+repairs; the top keeps release 1.0's settings (`doc/implementation.rst`, Speed grade G11). The
+first build met 908 ps at both levels. Two further runs brought the partition's utilization back
+inside the target's two points and closed the flat timing, which the router's timer reads more
+pessimistically than the sign-off timer under a mode's case analysis (`runs/g11.rst`).
+
+Run c5 emptied the build folder of the project's own checkout and ran, from commit b692bff,
+`make signoff SIGNOFF_FLAGS=--release` (release 1.0 at both levels, the ECO of revision 2 and
+both G11 levels to GDS, the sign-off command's release run of each of the five configurations,
+and the project's checks on the three top layouts) and `make handoff` (`runs/c5.rst`). Every
+release run gave SIGNOFF PASS: `eqc_aperture`, `eqc_top`, `eqc_top_e1`, `eqc_aperture_g11` and
+`eqc_top_g11`. The project's checks passed 9 of 9 on release 1.0, 9 of 10 on revision 2 (the
+pending leg comparison) and 10 of 10 on G11. Release 1.0's and revision 2's netlists, SPEF,
+abstracts, Liberty and mode constraints have the sha256 of release 1.1's manifest (the GDS differ
+in bytes, with equal sizes, and were not compared further), and G11's figures equal those of run
+g3. `make ci` passed 18 of 18 in a fresh clone of commit 887435b with an empty HOME, in 13.9
+minutes.
+
+- **Closed:** every target of the specification at both G11 levels at 908 ps, every locked limit
+  of `eqc_aperture_g11` and `eqc_top_g11` (the `func` period at most 0.909 ns, every maximum delay
+  at most 0.909 ns, the port budgets in `func` and `shift`), the project's checks on the G11 layouts
+  (10 of 10), G11's pin table equal to release 1.0's at both levels, and review findings G11-1 to
+  G11-5 (`doc/design_review.rst`).
+- **Open:** the leg comparison of revision 2 (`e1-leg-changes` in `signoff/pending`, unchanged
+  since release 1.1). Nothing of G11 is open.
+- **Checked in part:** as for release 1.0. G11's testbench patch relaxes two checks of revision 2's
+  testbench (the exact writes of a case on one `reg_clk` phase, and a case's last handshake may
+  end up to two `reg_clk` periods after the case), and the generated cases hold `rst_n` for 48
+  cycles, 5 below G11's minimum of 53 (`doc/verification.rst`). The four-state reset run has its
+  clocks fixed at 1 ns and 10 ns in the locked bench, so it does not run at 908 ps. The flow-only
+  `scan_en` multicycle is read by no sign-off mode.
+
+| target | specification | release 1.0 | run | G11 | run |
+|---|---|---|---|---|---|
+| core clock | 1.0 GHz; G11 at most 909 ps | 1000 ps | | 908 ps | |
+| sign-off, whole run | SIGNOFF PASS | both levels | c3, c5 | both levels | c5 |
+| partition, setup (SS) / hold (FF) | 30 ps and 8 ps uncertainty, 5% OCV | +23.3 / +9.7 ps | r20 | +43.8 / +9.6 ps | g3, c5 |
+| top, setup (SS) / hold (FF) | as above | +44.2 / +9.7 ps | t11 | +21.5 / +9.0 ps | g3, c5 |
+| flat timing, setup (SS) / hold (FF) | no negative slack | +15.0 / +9.8 ps | r20, t11 | +12.9 / +9.0 ps | g3, c5 |
+| skew across both levels (SS / FF) | 100 ps at most | 29.2 / 22.0 ps | t11 | 32.4 / 27.6 ps | g3, c5 |
+| partition utilization | 54% | 54.8% | r20 | 55.3% | g3, c5 |
+| channels | 12 um at most | 9.936 um | t11 | 9.936 um | g3, c5 |
+| die area, partition / top | 11,030 / 115,000 um² | 11,025.6 / 114,988 um² | r20, t11 | 11,025.6 / 114,988 um² | g3, c5 |
+| SLVT share, partition / top | 32% at most | 9.8% / 7.4% | r20, t11 | 10.8% / 6.8% | g3, c5 |
+| idle standard-cell power | 15% of full load at most | 2.5% | t11 | 2.6% | g3, c5 |
+| static IR drop, partition / top | 0.75% / 2.25% | 0.51% / 1.30% | r20, t11 | 0.59% / 1.42% | g3, c5 |
+| legs | equal, at most three stations | three on every leg | t11 | three on every leg | g3, c5 |
+| pin table | release 1.0's | | | equal at both levels | g3, c5 |
+| scan | every chain shifts on its clock | 40 chains | t11 | 40 chains | g3, c5 |
+| mutants, partition (all / control) | 85% of 30, 70% of 20 | 27 / 17 | r20 | 27 / 17 | g3, c5 |
+| coverage, partition (lines / branches) | 90% | 98.2% / 97.3% | r20 | 98.2% / 97.3% | g3, c5 |
+| mutants, top (all / control) | as above | 26 / 15 | t11 | 26 / 15 | c5 |
+| coverage, top (lines / branches) | 90% | 99.2% / 98.4% | t11 | 99.3% / 98.5% | c5 |
+| cells synthesized, partition / top | | 28,576 / 45,362 | r20, t11 | 29,000 / 46,466 | g3, c5 |
+| power on the workload, partition / top | | 45.6 / 401.1 mW | r20, t11 | 49.8 / 438.7 mW | g3, c5 |
 
 ## Release 1.1
 
@@ -114,6 +190,10 @@ and the ECO's goals. The project's checks pass 9 of 10 on that layout; the leg c
 fails, and it is the only row of `signoff/pending`. `make ci` passed 12 of 12 in a fresh clone
 of commit 054ac21 with an empty HOME, in 11.2 minutes.
 
+**Grade G11: signed off at both levels.** `eqc_aperture_g11` and `eqc_top_g11` give SIGNOFF PASS
+in their release runs (run c5) at 908 ps, and the project's checks pass 10 of 10 on the G11
+layouts. The layouts are built from commit b692bff.
+
 **RTL freeze** is declared at commit fc25d13, the last change to `rtl/`, which is now under the
 lock. Revision 2's RTL changes are patches in `eco/`. The outline
 (partition die 104.976 by 105.03 um, top die 454.032 by 253.26 um) is derived in
@@ -155,7 +235,9 @@ abstracts, Liberty at the slow and fast corners (and typical for the partition),
 netlists, SPEF, the constraints of each mode, and a manifest with each file's size and sha256,
 the source commit and the run that made the layout. Revision 2's views of the top stand beside
 them as `eqc_top_r2.*` (GDS, LEF, Liberty at both corners, netlist, SPEF and the constraints of
-each mode); both revisions name the cell `eqc_top`, so a chip takes one or the other. Nothing of
+each mode); both revisions name the cell `eqc_top`, so a chip takes one or the other. Grade G11's
+views of both levels are `eqc_aperture_g11.*` and `eqc_top_g11.*`, with their own pin-order page
+and budgets (`doc/pin_order_g11.rst`, `doc/port_budgets_g11.toml`). Nothing of
 it is committed. The pins and
 port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the legs in
 `doc/leg_table.rst` and the rest of what the chip team needs in `doc/integration.rst`.
@@ -170,8 +252,9 @@ port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the l
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | floorplan, macro, pin, power-grid and scan scripts and the flow settings of each level; `flow/eco/` the ECO of revision 2 |
 | `eco/` | revision 2: patches of the RTL, model and testbench, and its make rules |
-| `designs/` | design descriptions of the partition and of revision 2 for the sign-off command |
-| `signoff/` | sign-off configurations (`eqc_aperture`, `eqc_top`, `eqc_top_e1`), locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
+| `g11/` | grade G11: its testbench patch and make rules |
+| `designs/` | design descriptions of the partition, of revision 2 and of both G11 levels for the sign-off command |
+| `signoff/` | sign-off configurations (`eqc_aperture`, `eqc_top`, `eqc_top_e1`, `eqc_aperture_g11`, `eqc_top_g11`), locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
 | `doc/` | specification, interface, implementation, integration notes, pin order and port budgets, leg table, verification, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -182,12 +265,16 @@ The project needs the OpenROAD flow scripts (`$FLOW_HOME`) with the ASAP7 platfo
 sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 
     make ci          # the test command: sign-off lock, design, bench, coverage and mutants of
-                     # both levels, lock, design and bench of revision 2, the partition flow,
-                     # equivalence, early sign-off of both levels and the floorplan check
-    make signoff     # release 1.0 at both levels to GDS, the ECO of revision 2, the whole sign-off
-                     # run of eqc_aperture, eqc_top and eqc_top_e1, and the project's checks on
-                     # both top layouts
-    make handoff     # every hand-off view of both levels and of revision 2 into build/handoff
+                     # both levels, lock, design and bench of revision 2 and of G11's top, the
+                     # partition flow, equivalence, early sign-off of both levels and the floorplan
+                     # check; G11's partition to placement, its early run and its period check
+    make signoff     # release 1.0 at both levels to GDS, the ECO of revision 2, both G11 levels,
+                     # the whole sign-off run of every configuration, and the project's checks on
+                     # every top layout; SIGNOFF_FLAGS=--release for the release runs
+    make handoff     # every hand-off view of both levels, of revision 2 and of G11 into build/handoff
+    make GRADE=g11 top-gds         # grade G11's layouts alone
+    make GRADE=g11 signoff-scripts # the project's checks on the G11 layouts
+    make g11-bench   # G11's testbench at 908 ps and 1 ns; g11-bench-unpatched-fails shows the need
     make pin-order   # doc/pin_order.rst from the final DEFs
     make aperture-gds top-gds   # release 1.0's layouts alone
     make e1-gds      # revision 2: patched sources, synthesis, patch, ECO, final stages and GDS

@@ -341,6 +341,9 @@ Resets
      - the whole core
      - 4 cycles of ``reg_clk``
 
+In grade G11 the minimum length of ``rst_n`` is 53 cycles of ``clk`` (``doc/specification.rst``,
+Speed grade G11, Reset lengths).
+
 While ``rst_n`` is low no sample is taken, ``sym_valid`` is low and no register request is
 acknowledged. After ``rst_n`` the weights of every partition are initialized in the first block
 that partition takes awake, the register bank holds its reset values and block 0 starts as

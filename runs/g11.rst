@@ -172,3 +172,20 @@ partition pins and 38 straps, 314 top pins and 83 straps), utilization 55.3%, SL
 6.8%, idle power 2.6% of full load with both runs at 908.0 ps, 40 chains with no mixed clock, the
 shift through every chain on each clock, and the four-state reset run. The partition's and
 the top's sign-off records were written again from partial runs with ``--record``.
+
+Testbench and floorplan check at 908 ps
+---------------------------------------
+
+On release 1.2's build (run c5), ``make g11-bench`` passed 26 of 26 runs (revision 2's list and
+the partition's ``registers`` run, at 908 ps and at 1 ns), and ``make g11-bench-unpatched-fails``
+found each expected failure of revision 2's testbench without the grade's patch at 908 ps::
+
+    BENCH FAIL: one window after reset: WINDOW_COUNT reads 0x00000002, expected 0x00000001
+    BENCH FAIL: gate_edge needs a reg_clk period of whole clk cycles, not 11.0132
+    BENCH FAIL: exact writes need a reg_clk period of whole clk cycles, not 11.0132
+    BENCH FAIL: register events are still open at the end of the run
+
+``make GRADE=g11 check-floorplan`` passed on the placed G11 partition: utilization 54.5% placed,
+halos of 2.16 um with no intruder, the three memories in release 1.0's places and orientations,
+131 ports on their edges and layers, four chains of 1,595 to 1,596 flip-flops holding all 6,381,
+signals on M2 to M6, and 10.7% SLVT.

@@ -859,10 +859,20 @@ signoff-scan-shift-fails:
 	grep -E '^scan shift: FAIL, [0-9]+ chains on clk$$' $(CHECKS)/mixed_shift/check.log
 	grep -E '^scan shift: pass, [0-9]+ chains? on reg_clk$$' $(CHECKS)/mixed_shift/check.log
 
-# four-state reset run: no control output unknown after reset
+# Four-state reset run: no control output unknown after reset. G11's bench takes the grade's period, and
+# its run fails unless the bench reports that period, since the unpatched bench runs at 1 ns whatever it
+# is given.
 .PHONY: signoff-xcheck
 signoff-xcheck: $(CHECK_SOURCE_TARGET)
+ifeq ($(CHECK_VARIANT),g11)
+	mkdir -p $(CHECKS)
+	XCHECK_PLUSARGS=+period_ns=$(CORE_PERIOD_NS) FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SOURCES=$(CHECK_SOURCES) \
+	  tests/xcheck.sh | tee $(CHECKS)/xcheck.log
+	grep -qx 'xcheck passed at clk period $(CORE_PERIOD_PS) ps' $(CHECKS)/xcheck.log || \
+	  { echo "xcheck: the run did not report clk at $(CORE_PERIOD_PS) ps"; exit 1; }
+else
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SOURCES=$(CHECK_SOURCES) tests/xcheck.sh
+endif
 
 # Every project check runs, and the last line counts them. Revision 2 also compares its legs with release
 # 1.0, and grade G11 its pin table.

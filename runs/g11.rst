@@ -189,3 +189,16 @@ found each expected failure of revision 2's testbench without the grade's patch 
 halos of 2.16 um with no intruder, the three memories in release 1.0's places and orientations,
 131 ports on their edges and layers, four chains of 1,595 to 1,596 flip-flops holding all 6,381,
 signals on M2 to M6, and 10.7% SLVT.
+
+Four-state reset run at 908 ps, after release 1.2
+-------------------------------------------------
+
+In run c5 the four-state reset run (``make GRADE=g11 signoff-xcheck``) passed at 1 ns, since the
+locked four-state bench fixes its clocks. The grade's testbench patch now also reads
+``+period_ns`` in that bench and holds ``rst_n`` for the grade's minimum (53 cycles at 908 ps, 48
+at 1 ns, where revision 2's bench holds 64), and the target fails unless the run reports the
+grade's period. It passed at 908 ps (``clk period 908 ps, rst_n low for 53 cycles``, 1,244 symbols,
+no unknown control output), and refused a run at 1000 ps and revision 2's unpatched bench. The
+checks of release 1.0 and revision 2 run the unpatched bench as before and passed unchanged, and
+``make g11-bench`` still passed 26 of 26. No layout input changed: the G11 copy's RTL is the same,
+and the layouts and sign-off runs of c5 stand.

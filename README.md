@@ -67,9 +67,10 @@ minutes.
 - **Checked in part:** as for release 1.0. G11's testbench patch relaxes two checks of revision 2's
   testbench (the exact writes of a case on one `reg_clk` phase, and a case's last handshake may
   end up to two `reg_clk` periods after the case), and the generated cases hold `rst_n` for 48
-  cycles, 5 below G11's minimum of 53 (`doc/verification.rst`). The four-state reset run has its
-  clocks fixed at 1 ns and 10 ns in the locked bench, so it does not run at 908 ps. The flow-only
-  `scan_en` multicycle is read by no sign-off mode.
+  cycles, 5 below G11's minimum of 53 (`doc/verification.rst`). In run c5 the four-state reset run of
+  G11 still ran at 1 ns, as the locked bench fixes its clocks; the grade's testbench patch now
+  gives it the grade's period, and it passes at 908 ps after the release (`runs/g11.rst`). The
+  flow-only `scan_en` multicycle is read by no sign-off mode.
 
 | target | specification | release 1.0 | run | G11 | run |
 |---|---|---|---|---|---|

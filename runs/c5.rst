@@ -83,4 +83,5 @@ The pages were then written again with run c5 (``LEG_TABLE_RUN=c5``, ``PIN_ORDER
 changed only their headers.
 
 Not run in c5: ``make ci`` (run in a fresh clone of commit 887435b with an empty HOME before the
-release, 18 of 18 steps in 13.9 minutes, beside a sign-off run).
+release, 18 of 18 steps in 13.9 minutes, beside a sign-off run). After the release, ``make ci``
+passed 18 of 18 again in a fresh clone of commit 40107f3, in 12.2 minutes.

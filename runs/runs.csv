@@ -81,3 +81,4 @@ g3,2026-12-26,both g11,project checks (pass; 10 of 10; flat +12.9 ps),12.9,0,9.0
 g3,2026-12-26,eqc_aperture_g11,sign-off (pass; whole run with --record),43.8,0,9.6,0,0,5610
 g3,2026-12-26,eqc_top_g11,sign-off without drc mutants gatesim coverage rtl (24 pass; --record; ir 1.42%),21.5,0,9.0,0,,
 c5,2026-12-26,all five configurations,release 1.2: clean build of b692bff; --release passes for eqc_aperture eqc_top eqc_top_e1 eqc_aperture_g11 eqc_top_g11; checks 9 of 9 10 of 10 and 9 of 10,21.5,0,9.0,0,0,
+ci,2026-12-26,all,make ci in a fresh clone of 40107f3 with an empty HOME (18 of 18; 12.2 min),,,,,,

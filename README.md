@@ -55,6 +55,7 @@ pending leg comparison) and 10 of 10 on G11. Release 1.0's and revision 2's netl
 abstracts, Liberty and mode constraints have the sha256 of release 1.1's manifest (the GDS differ
 in bytes, with equal sizes, and were not compared further), and G11's figures equal those of run
 g3. `make ci` passed 18 of 18 in a fresh clone of commit 887435b with an empty HOME, in 13.9
+minutes, and again in a fresh clone of commit 40107f3, the last change to a build input, in 12.2
 minutes.
 
 - **Closed:** every target of the specification at both G11 levels at 908 ps, every locked limit

@@ -50,3 +50,24 @@ g11-bench-unpatched-fails: $(ECO)/cases.done
 	$(call g11_unpatched_fails,gate_edge,gate_edge,gate_edge needs a reg_clk period of whole clk cycles$(G11_COMMA) not 11.0132)
 	$(call g11_unpatched_fails,train_exit,train_exit,exact writes need a reg_clk period of whole clk cycles$(G11_COMMA) not 11.0132)
 	$(call g11_unpatched_fails,acquire,acquire,register events are still open at the end of the run)
+
+# The grade's bench in a copy without the lengthening of the cases' core resets. Each run named must
+# stop at the first reset of 48 cycles: run, and the grade's minimum for the reg_clk of that run.
+G11_SHORT_RESETS := $(G11_BENCH)/short_resets
+
+define g11_short_reset_fails
+$(FOUR_STATE_SIM) $(filter-out $(G11_SRC)/tb/%,$(G11_BENCH_FILES)) $(G11_SHORT_RESETS)/tb/eqc_tb_pkg.sv \
+  $(G11_SHORT_RESETS)/tb/eqc_tb.sv --top eqc_tb +test=$(1) +case_dir=$(G11_SRC)/tests/cases \
+  +period_ns=$$(awk "BEGIN { print $(CORE_PERIOD_PS_g11) / 1000 }") > $(G11_SHORT_RESETS)/$(1).log 2>&1 || true
+grep -E '^BENCH FAIL: rst_n held low for 48 cycles up to edge [0-9]+, below the minimum of $(2)$$' $(G11_SHORT_RESETS)/$(1).log
+endef
+
+.PHONY: g11-reset-length-fails
+g11-reset-length-fails: $(G11)/src.done
+	rm -rf $(G11_SHORT_RESETS)
+	mkdir -p $(G11_SHORT_RESETS)
+	cp -r $(G11_SRC)/tb $(G11_SHORT_RESETS)/
+	sed -i -e '/added_edge.push_back/d' -e '/added_cycles.push_back/d' $(G11_SHORT_RESETS)/tb/eqc_tb.sv
+	! cmp -s $(G11_SRC)/tb/eqc_tb.sv $(G11_SHORT_RESETS)/tb/eqc_tb.sv
+	$(call g11_short_reset_fails,reset,53)
+	$(call g11_short_reset_fails,train_exit,56)

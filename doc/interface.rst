@@ -3,8 +3,9 @@ Interface
 
 This is what chip integration and a testbench see of ``eqc_top`` and of the partition
 ``eqc_aperture``. Times are counted in rising edges of ``clk`` as defined in
-:doc:`specification`. Release 1.0 is revision 1. Revision 2 adds the automatic end of training
-and keeps the ports and pins. Where the two differ, the text and tables below name the revision.
+:doc:`specification`. Release 1.0 is revision 1. Revision 2 adds the automatic end of training,
+and revision 3 a flag that records it. Both keep the ports and pins. Where the revisions differ,
+the text and tables below name the revision.
 
 Top ports
 ---------
@@ -167,7 +168,7 @@ The port is a four-phase handshake on ``reg_clk``. The master raises ``reg_req``
 then lowers ``reg_req``, and the port lowers ``reg_ack``. ``reg_rdata`` is valid while
 ``reg_ack`` is high after a read. A new request may start once ``reg_ack`` is low. The inputs
 are taken by ``reg_clk`` flip-flops at the east edge. In revision 1 no register has a field above
-bit 14, so ``reg_wdata[31:15]`` are ignored and have no load. In revision 2 they are taken as well,
+bit 14, so ``reg_wdata[31:15]`` are ignored and have no load. From revision 2 on they are taken,
 for ``TRAIN_EXIT``. The core carries out the access between 2 and 5 cycles of ``clk`` after the
 ``reg_clk`` edge that takes ``reg_req``.
 
@@ -193,8 +194,8 @@ zero.
      - 0 ``ADAPT``, 1 ``TRAIN``
      - 0x3
      - ``ADAPT`` enables the weight update (``cfg_adapt``); ``TRAIN`` selects the training
-       sequence as reference, else the decisions. In revision 2 the automatic end of training
-       also clears ``TRAIN``.
+       sequence as reference, else the decisions. From revision 2 on the automatic end of
+       training also clears ``TRAIN``.
    * - 0x01
      - ``MU``
      - read, write
@@ -233,6 +234,12 @@ zero.
      - 7:0 ``ap_active``, 8 top data path active
      -
      - live status
+   * - 0x06
+     - ``STATUS``
+     - read, revision 3 only
+     - 9 ``TRAIN_ENDED``
+     - 0
+     - set by the automatic end of training, cleared by a write of ``CTRL`` with ``TRAIN`` = 1
    * - 0x07
      - ``SATURATION``
      - read, write 1 to clear
@@ -268,11 +275,11 @@ zero.
      - ``ID``
      - read
      - 31:0
-     - 0x45514301 in revision 1, 0x45514302 in revision 2
+     - 0x45514301 in revision 1, 0x45514302 in revision 2, 0x45514303 in revision 3
      - design identifier
    * - 0x0d
      - ``TRAIN_EXIT``
-     - read, write, revision 2 only
+     - read, write, from revision 2 on
      - 31:0
      - 0
      - threshold of the automatic end of training, compared with ``ERROR_POWER``. A value of 0
@@ -303,7 +310,7 @@ Where accesses meet the data path
 Automatic end of training
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In revision 2 an eligible window that closes at edge C is compared with ``TRAIN_EXIT`` in the
+From revision 2 on an eligible window that closes at edge C is compared with ``TRAIN_EXIT`` in the
 cycle before edge C + 8, and the core clears ``CTRL.TRAIN`` at edge C + 8 if the comparison
 passes. The rule, C and the first symbol sliced against decisions are given in
 :doc:`specification` (Automatic end of training). Accesses meet it as follows.
@@ -320,6 +327,66 @@ passes. The rule, C and the first symbol sliced against decisions are given in
   closed before the reset.
 * ``reg_rst_n`` alone changes neither ``TRAIN_EXIT`` nor ``CTRL``, and a clear carried out while
   ``reg_rst_n`` is low is kept.
+
+End-of-training flag
+~~~~~~~~~~~~~~~~~~~~
+
+In revision 3 ``STATUS`` bit 9 (``TRAIN_ENDED``) is set at edge C + 9 when the comparison passed
+in the cycle before C + 8 and ``CTRL.TRAIN`` reads 0 at C + 9. The rule and its reason are given in
+:doc:`specification` (Revision 3). The table gives the outcome for a window closing at edge C whose
+comparison would pass with ``CTRL.TRAIN`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access or reset
+     - carried out at
+     - ``CTRL.TRAIN``
+     - ``TRAIN_ENDED``
+   * - none
+     -
+     - cleared at C + 8
+     - set at C + 9
+   * - write of ``CTRL``, ``TRAIN`` = 0
+     - C + 7 or earlier
+     - 0 as written, and no clear is made
+     - not set, keeps its value
+   * - write of ``CTRL``, ``TRAIN`` = 1
+     - C + 8
+     - 1, the write stands
+     - cleared at C + 8 and not set
+   * - write of ``CTRL``, ``TRAIN`` = 0
+     - C + 8
+     - 0
+     - set at C + 9
+   * - write of ``CTRL``, ``TRAIN`` = 1
+     - C + 9
+     - 1 from C + 9
+     - not set, the write wins
+   * - write of ``CTRL``, ``TRAIN`` = 0
+     - C + 9
+     - 0
+     - set at C + 9
+   * - write of ``CTRL``, ``TRAIN`` = 1
+     - any other edge
+     - 1 as written
+     - cleared at that edge
+   * - read of ``STATUS``
+     - C + 9
+     -
+     - bit 9 returns the old or the new value, and the order is free. A read carried out at
+       C + 8 or earlier returns the old value, one at C + 10 or later the new.
+   * - ``rst_n``
+     - any edge
+     - 1 (``CTRL`` resets to 0x3)
+     - cleared, with the held comparison, so no set follows from a comparison before the reset
+   * - ``reg_rst_n`` alone
+     - any edge, C + 9 included
+     - unchanged
+     - unchanged, and a set carried out while ``reg_rst_n`` is low is kept
+
+A write of ``CTRL`` with ``TRAIN`` = 0, or of any other register, leaves the flag as it is, and a
+write of ``STATUS`` is ignored. ``STATUS`` bits 31:10 read 0 in every revision.
 
 Resets
 ------

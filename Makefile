@@ -12,21 +12,27 @@ export PROJECT_ROOT := $(CURDIR)
 NUM_CORES := 4
 
 # Speed grade: base for releases 1.0 and 1.1 at 1.0 GHz, g11 for grade G11 at 1.1 GHz, built from revision 2's
-# sources in build folders and a flow variant of its own. CORE_PERIOD_PS reaches every reading of the
-# constraints; release 1.0's flow runs without it, at the constraints' default of 1000 ps.
+# sources in build folders and a flow variant of its own, and g11s for G11's base with spare cells, whose top
+# carries revision 3 (change E2) as a metal-only ECO. CORE_PERIOD_PS reaches every reading of the constraints;
+# release 1.0's flow runs without it, at the constraints' default of 1000 ps.
 GRADE ?= base
-ifeq ($(filter $(GRADE),base g11),)
-$(error GRADE must be base or g11)
+ifeq ($(filter $(GRADE),base g11 g11s),)
+$(error GRADE must be base, g11 or g11s)
 endif
 CORE_PERIOD_PS_base := 1000
 CORE_PERIOD_PS_g11 := 908
+CORE_PERIOD_PS_g11s := 908
 CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 GRADE_SUFFIX_g11 := _g11
+GRADE_SUFFIX_g11s := _g11s
 GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
 GRADE_FLOW_VARIABLES_g11 = FLOW_VARIANT=g11 CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(G11_VERILOG)' \
   PARTITION_VIEWS=$(CURDIR)/$(APERTURE_RESULTS)
+GRADE_FLOW_VARIABLES_g11s = FLOW_VARIANT=g11s CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(G11_VERILOG)' \
+  PARTITION_VIEWS=$(CURDIR)/$(APERTURE_RESULTS)
 GRADE_FLOW_VARIABLES = $(GRADE_FLOW_VARIABLES_$(GRADE))
 GRADE_SOURCES_g11 := g11-sources
+GRADE_SOURCES_g11s := g11-sources
 GRADE_SOURCES := $(GRADE_SOURCES_$(GRADE))
 
 include tools/tools.mk
@@ -51,6 +57,7 @@ TOOLS := tools/tools.mk tools/synth.tcl
 # sources that the grade synthesizes, read once its copy is written
 SYNTH_RTL_base = $(RTL)
 SYNTH_RTL_g11 = $(G11_RTL)
+SYNTH_RTL_g11s = $(G11_RTL)
 SYNTH_RTL = $(SYNTH_RTL_$(GRADE))
 
 # partition
@@ -80,7 +87,7 @@ $(APERTURE)/floorplan.done: $(APERTURE)/floorplan.stamp
 
 $(APERTURE)/global_place.stamp: $(APERTURE)/floorplan.done FORCE
 	$(call stamp,$@,$(APERTURE)/floorplan.stamp flow/aperture/first_placement.tcl flow/aperture/pins.tcl \
-	  flow/scripts/scan_stitch.tcl flow/scripts/placement_checks.tcl constraints/eqc_aperture.sdc)
+	  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl flow/scripts/placement_checks.tcl constraints/eqc_aperture.sdc)
 
 $(APERTURE)/global_place.done: $(APERTURE)/global_place.stamp
 	$(call flow,aperture) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -218,7 +225,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.stamp
 
 $(TOP)/global_place.stamp: $(TOP)/floorplan.done FORCE
 	$(call stamp,$@,$(TOP)/floorplan.stamp flow/top/first_placement.tcl flow/top/pins.tcl \
-	  flow/scripts/scan_stitch.tcl flow/scripts/placement_checks.tcl)
+	  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl flow/scripts/placement_checks.tcl)
 
 $(TOP)/global_place.done: $(TOP)/global_place.stamp
 	$(call flow,top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -355,6 +362,35 @@ check-period-fails: $(APERTURE)/place.done
 
 check-floorplan: $(APERTURE)/place.done
 	DEF=$(APERTURE_RESULTS)/3_place.def CONFIG=$(APERTURE_CONFIG) $(FLOORPLAN_CHECK)
+
+# Spare cells of G11's base, counted by kind at either level from the DEF of CHECK_SPARES_STAGE: each fixed,
+# the inputs of an unused spare gate on its cluster's tie cell, each spare flip-flop on its level's clock and
+# scan_en and on a chain.
+CHECK_SPARES_STAGE ?= 3_place
+SPARE_CHECK = FLOW_HOME=$(FLOW_HOME) $(VIEWER) -no_init -no_splash -exit tests/check_spares.tcl
+SPARE_CHECK_PARTITION = CONFIG=$(APERTURE_CONFIG) EXTRA_LEFS='$(filter %fakeregfile_32x46.lef %fakeregfile_128x64.lef,$(CHECK_LEFS))'
+
+.PHONY: check-spares top-check-spares check-spares-fails
+check-spares: $(APERTURE)/place.done
+	DEF=$(APERTURE_RESULTS)/$(CHECK_SPARES_STAGE).def $(SPARE_CHECK_PARTITION) $(SPARE_CHECK)
+
+top-check-spares: $(TOP)/place.done
+	DEF=$(CHECK_RESULTS_$(CHECK_VARIANT))/$(CHECK_SPARES_STAGE).def CONFIG=flow/top/layout.mk EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef $(SPARE_CHECK)
+
+# the check must refuse a partition with one spare gate left unfixed and one of its inputs untied, one spare
+# flip-flop moved off its clock onto a tie net and another cut out of its chain
+check-spares-fails: $(APERTURE)/place.done
+	sed -E -e '/^ +- spare_r1c2_nand2_0 / s/\+ FIXED/+ PLACED/' -e 's/ \( spare_r1c2_nand2_0 B \)//' \
+	  -e 's/ \( spare_r1c2_dff_1 CLK \)//' -e 's/ \( spare_r2c3_dff_0 SI \)//' \
+	  -e '/^ +- spare_r1c2_tie1 / s/ \+ USE SIGNAL/ ( spare_r1c2_dff_1 CLK ) + USE SIGNAL/' \
+	  $(APERTURE_RESULTS)/3_place.def > $(APERTURE)/bad_spares.def
+	test $$(diff $(APERTURE_RESULTS)/3_place.def $(APERTURE)/bad_spares.def | grep -c '^>') -ge 4
+	! DEF=$(APERTURE)/bad_spares.def $(SPARE_CHECK_PARTITION) $(SPARE_CHECK) > $(APERTURE)/bad_spares.log
+	grep -E '^fixed +FAIL .* 1 not fixed spare_r1c2_nand2_0' $(APERTURE)/bad_spares.log
+	grep -E '^ties +FAIL +1 spare gate inputs not tied spare_r1c2_nand2_0/B' $(APERTURE)/bad_spares.log
+	grep -E '^spare_clock +FAIL .* 1 off clk behind u_root_gate.u_icg spare_r1c2_dff_1, ' $(APERTURE)/bad_spares.log
+	grep -E '^spare_chain +FAIL +[0-9]+ of 48 spare flip-flops on chains, [1-9][0-9]* off ' $(APERTURE)/bad_spares.log
+	grep -E '^clusters +pass ' $(APERTURE)/bad_spares.log
 
 # the check must refuse a layout whose west weight macro has lost its mirroring
 check-floorplan-fails: $(APERTURE)/place.done
@@ -512,29 +548,41 @@ CHECK_PARTITION = $(APERTURE_RESULTS)/$(CHECK_PARTITION_STAGE)
 # partition, at GRADE=base; g11, the default at GRADE=g11, for both levels of grade G11. e1 and g11 read
 # their patched copies of the sources.
 CHECK_VARIANT ?= $(GRADE)
-ifeq ($(filter $(CHECK_VARIANT),base e1 g11),)
-$(error CHECK_VARIANT must be base, e1 or g11)
+ifeq ($(filter $(CHECK_VARIANT),base e1 g11 g11s e2),)
+$(error CHECK_VARIANT must be base, e1, g11, g11s or e2)
 endif
 CHECK_GRADE_base := base
 CHECK_GRADE_e1 := base
 CHECK_GRADE_g11 := g11
+CHECK_GRADE_g11s := g11s
+CHECK_GRADE_e2 := g11s
 ifneq ($(CHECK_GRADE_$(CHECK_VARIANT)),$(GRADE))
 $(error CHECK_VARIANT=$(CHECK_VARIANT) checks a layout of GRADE=$(CHECK_GRADE_$(CHECK_VARIANT)), not of GRADE=$(GRADE))
 endif
 CHECKS_base := build/checks
 CHECKS_e1 := build/checks/e1
 CHECKS_g11 := build/checks/g11
+CHECKS_g11s := build/checks/g11s
+CHECKS_e2 := build/checks/e2
 CHECK_RESULTS_base = $(TOP_RESULTS)
 CHECK_RESULTS_e1 = $(E1_RESULTS)
 CHECK_RESULTS_g11 = $(TOP_RESULTS)
+CHECK_RESULTS_g11s = $(TOP_RESULTS)
+CHECK_RESULTS_e2 = $(E2_RESULTS)
 CHECK_SOURCES_base := .
 CHECK_SOURCES_e1 = $(ECO_SRC)
 CHECK_SOURCES_g11 = $(G11_SRC)
+CHECK_SOURCES_g11s = $(G11_SRC)
+CHECK_SOURCES_e2 = $(E2_SRC)
 CHECK_RTL_base = $(RTL)
 CHECK_RTL_e1 = $(E1_RTL)
 CHECK_RTL_g11 = $(G11_RTL)
+CHECK_RTL_g11s = $(G11_RTL)
+CHECK_RTL_e2 = $(E2_RTL)
 CHECK_SOURCE_TARGET_e1 := eco-sources
 CHECK_SOURCE_TARGET_g11 := g11-sources
+CHECK_SOURCE_TARGET_g11s := g11-sources
+CHECK_SOURCE_TARGET_e2 := e2-sources
 CHECKS = $(CHECKS_$(CHECK_VARIANT))
 CHECK_TOP = $(CHECK_RESULTS_$(CHECK_VARIANT))/$(CHECK_TOP_STAGE)
 CHECK_TOP_CHAINS = $(CHECK_RESULTS_$(CHECK_VARIANT))/scan_chains.txt
@@ -552,14 +600,16 @@ IDLE_POWER_PCT := 15
 
 # the grade's core period for the testbench, and the other grade's, which the checks must refuse
 CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
-OTHER_GRADE := $(if $(filter g11,$(GRADE)),base,g11)
+OTHER_GRADE := $(if $(filter g11 g11s,$(GRADE)),base,g11)
 OTHER_PERIOD_PS := $(CORE_PERIOD_PS_$(OTHER_GRADE))
 
 # final layouts of each grade, wherever the grade of this make
 PARTITION_RESULTS_base := build/aperture/results/asap7/eqc_aperture/base
 PARTITION_RESULTS_g11 := build/aperture_g11/results/asap7/eqc_aperture/g11
+PARTITION_RESULTS_g11s := build/aperture_g11s/results/asap7/eqc_aperture/g11s
 TOP_RESULTS_base := build/top/results/asap7/eqc_top/base
 TOP_RESULTS_g11 := build/top_g11/results/asap7/eqc_top/g11
+TOP_RESULTS_g11s := build/top_g11s/results/asap7/eqc_top/g11s
 
 flow_variable = $(shell $(call flow,$(1)) print-$(2) 2> /dev/null | sed -n 's/^$(2): //p')
 LIBERTY_slow = $(call flow_variable,aperture,SLOW_LIB_FILES)
@@ -600,6 +650,9 @@ LEG_TABLE_OUTPUT_base := doc/leg_table.rst
 LEG_TABLE_OUTPUT_e1 = $(CHECKS)/leg_table.rst
 LEG_TABLE_OUTPUT_g11 := doc/leg_table_g11.rst
 LEG_TABLE_REMAKE_g11 := --remake 'make GRADE=g11 signoff-leg-table'
+LEG_TABLE_OUTPUT_g11s := doc/leg_table_g11s.rst
+LEG_TABLE_REMAKE_g11s := --remake 'make GRADE=g11s signoff-leg-table'
+LEG_TABLE_OUTPUT_e2 = $(CHECKS)/leg_table.rst
 
 .PHONY: signoff-leg-table
 signoff-leg-table:
@@ -607,16 +660,20 @@ signoff-leg-table:
 	$(LEG_TABLE) --top-def $(CHECK_TOP).def --output $(LEG_TABLE_OUTPUT_$(CHECK_VARIANT)) \
 	  $(LEG_TABLE_REMAKE_$(CHECK_VARIANT))
 
-# Change E1 must leave every leg as released: the same stations, registers and routed wire on each layer,
-# and the same flat slack within LEG_SLACK_TOLERANCE_PS. The ECO adds flip-flops to the top's clock tree and
-# extracts the top again, which can move a leg's slack a little without any change to the leg.
+# Changes E1 and E2 must leave every leg as released, E1 against release 1.0 and E2 against G11's base with
+# spare cells: the same stations, registers and routed wire on each layer, and the same flat slack within
+# LEG_SLACK_TOLERANCE_PS. An ECO extracts the top again, which can move a leg's slack a little without any
+# change to the leg.
 LEG_SLACK_TOLERANCE_PS := 1.0
-LEG_COMPARE = python3 signoff/scripts/leg_compare.py --reference doc/leg_table.rst \
+LEG_REFERENCE_e1 := doc/leg_table.rst
+LEG_REFERENCE_e2 := doc/leg_table_g11s.rst
+LEG_COMPARE = python3 signoff/scripts/leg_compare.py --reference $(or $(LEG_REFERENCE_$(CHECK_VARIANT)),doc/leg_table.rst) \
   --slack-tolerance-ps $(LEG_SLACK_TOLERANCE_PS)
 
 .PHONY: signoff-leg-changes
 signoff-leg-changes:
-	@test $(CHECK_VARIANT) != base || { echo "leg changes: cannot run: release 1.0 is the reference, give CHECK_VARIANT=e1"; exit 1; }
+	@test -n "$(LEG_REFERENCE_$(CHECK_VARIANT))" || \
+	  { echo "leg changes: cannot run: $(CHECK_VARIANT) has no reference, give CHECK_VARIANT=e1 or e2"; exit 1; }
 	$(LEG_COMPARE) --table $(CHECKS)/leg_table.rst --sources $(CHECK_TOP).def $(CHECK_TOP).v \
 	  $(CHECK_PARTITION).def $(CHECK_PARTITION).v $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv
 
@@ -864,7 +921,7 @@ signoff-scan-shift-fails:
 # is given.
 .PHONY: signoff-xcheck
 signoff-xcheck: $(CHECK_SOURCE_TARGET)
-ifeq ($(CHECK_VARIANT),g11)
+ifneq ($(filter g11 g11s e2,$(CHECK_VARIANT)),)
 	mkdir -p $(CHECKS)
 	XCHECK_PLUSARGS=+period_ns=$(CORE_PERIOD_NS) FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SOURCES=$(CHECK_SOURCES) \
 	  tests/xcheck.sh | tee $(CHECKS)/xcheck.log
@@ -1068,3 +1125,6 @@ handoff-manifest:
 	@echo "hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 include eco/e1.mk
 include g11/g11.mk
+-include e2/e2.mk
+-include e2/bench.mk
+-include e2/eco.mk

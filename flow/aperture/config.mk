@@ -16,14 +16,14 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Grade G11 maps at high effort. At 908 ps the default effort gave 2.9% more cell area than at 1000 ps and a
 # routed utilization of 56.3%; high effort took 94 um2 off the netlist (doc/implementation.rst).
-ifeq ($(FLOW_VARIANT),g11)
+ifneq ($(filter g11 g11s,$(FLOW_VARIANT)),)
 export SYNTH_EFFORT = high
 endif
 
 # The router's timer takes slower arcs of the AO and OA cells (up to 16 ps a cell) once a mode's case
 # analysis is set than in the flow's reading, where scan_en is free. G11's repairs keep 25 ps of setup
 # margin, so that the partition's paths meet 908 ps in mode func in the flat timing too (run g3).
-ifeq ($(FLOW_VARIANT),g11)
+ifneq ($(filter g11 g11s,$(FLOW_VARIANT)),)
 export SETUP_SLACK_MARGIN = 25
 endif
 
@@ -55,6 +55,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/aperture/first_place
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placement_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/export_placement.tcl
 export PLACE_DENSITY = 0.62
+
+# G11's base with spare cells: 24 clusters on a grid over the core, clear of the memories, their flip-flops
+# behind the root clock gate (doc/implementation.rst)
+ifeq ($(FLOW_VARIANT),g11s)
+export SPARE_REGION = 2.16 2.16 102.816 102.87
+export SPARE_GRID = 6 4
+export SPARE_CLOCK_DRIVER = u_root_gate.u_icg
+export SPARE_CLOCK_PIN = GCLK
+export SPARE_GATE_FLAVOUR = L
+export SPARE_FLOP_FLAVOUR = R
+endif
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

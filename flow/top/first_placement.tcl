@@ -1,2 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/top/pins.tcl
+if {[info exists ::env(SPARE_GRID)]} {
+  source $::env(PROJECT_ROOT)/flow/scripts/spare_cells.tcl
+}
 source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl

@@ -20,6 +20,18 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placement_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/export_placement.tcl
 export PLACE_DENSITY = 0.65
 
+# G11's base with spare cells: 34 clusters on a grid over the spine and two more around each of the
+# register bank, its port and the slicer, their flip-flops on the ungated core clock (doc/implementation.rst)
+ifeq ($(FLOW_VARIANT),g11s)
+export SPARE_REGION = 2.16 109.08 451.872 144.18
+export SPARE_GRID = 17 2
+export SPARE_NEAR = u_regs. 2 u_reg_port. 2 u_slicer. 2
+export SPARE_NEAR_UM = 20
+export SPARE_CLOCK_DRIVER = clk
+export SPARE_GATE_FLAVOUR = L
+export SPARE_FLOP_FLAVOUR = R
+endif
+
 # routing layers and their adjustments, which the placer reads too
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/top/fastroute.tcl
 

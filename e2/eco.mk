@@ -1,0 +1,71 @@
+# Revision 3 (change E2) as a metal-only ECO on the routed top of G11's base with spare cells, in flow
+# variant e2 of that top. Every target here is made at GRADE=g11s.
+
+E2_RESULTS := build/top_g11s/results/asap7/eqc_top/e2
+E2_LOGS := build/top_g11s/logs/asap7/eqc_top/e2
+E2_BASE := build/top_g11s/results/asap7/eqc_top/g11s
+# the patch's nets keep to M2 to M4, below the top's straps and the legs' M5 to M7
+E2_FLOW_VARIABLES = FLOW_VARIANT=e2 VERILOG_FILES='$(E2_VERILOG)' ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M4
+
+.PHONY: e2-grade
+e2-grade:
+	@test $(GRADE) = g11s || { echo "revision 3 is made on G11's base: give GRADE=g11s"; exit 1; }
+
+# revision 3's RTL synthesized, the netlist that the ECO's equivalence is proved against
+$(E2)/synth.stamp: $(E2)/src.done FORCE
+	$(call stamp,$@,$(E2_RTL) constraints/eqc_top.sdc $(TOP_CONFIG) $(TOOLS))
+
+$(E2)/synth.done: $(E2)/synth.stamp
+	mkdir -p $(E2_RESULTS) $(E2_LOGS)
+	$(call synthesize,top) ADDITIONAL_LEFS= $(E2_FLOW_VARIABLES) SYNTH_STAGES_DIR=$(CURDIR)/$(E2)/synth_stages \
+	  2>&1 | tee $(E2_LOGS)/1_2_synth.log
+	cp constraints/eqc_top.sdc $(E2_RESULTS)/1_2_yosys.sdc
+	touch $@
+
+# The patch: the hand-written gate list, its released signals found in the base's final netlist by their
+# function, and checked against revision 3's next states.
+E2_LIBERTY = $(call flow_variable,top,SLOW_LIB_FILES)
+
+$(E2)/patch.stamp: $(TOP)/finish.done FORCE
+	$(call stamp,$@,e2/patch.txt $(E2_BASE)/6_final.v flow/eco/e2_patch.py flow/eco/netlist_values.py)
+
+$(E2)/patch.done: $(E2)/patch.stamp
+	mkdir -p $(E2)
+	python3 flow/eco/e2_patch.py --netlist $(E2_BASE)/6_final.v --liberty $(E2_LIBERTY) --patch e2/patch.txt \
+	  --output $(E2)/patch_nets.txt | tee $(E2)/patch.log
+	touch $@
+
+# The spares joined on a copy of the base's database, the patched nets routed in a scratch session in
+# which every other net is held as special wiring, and their wiring spliced into the patched DEF, from
+# which the e2 variant's routed database is read. The flow's final stages then make the final database,
+# parasitics and stream.
+$(E2)/route.stamp: $(E2)/patch.done FORCE
+	$(call stamp,$@,$(E2)/patch_nets.txt $(E2_BASE)/6_final.odb flow/eco/e2_connect.tcl flow/eco/e2_route.tcl \
+	  flow/eco/splice_def.py flow/eco/e2_load.tcl)
+
+$(E2)/route.done: $(E2)/route.stamp
+	mkdir -p $(E2_RESULTS) $(E2_LOGS)
+	$(call flow,top) $(E2_FLOW_VARIABLES) run RUN_SCRIPT=$(CURDIR)/flow/eco/e2_connect.tcl RUN_LOG_NAME_STEM=5_eco_connect \
+	  ECO_START=$(CURDIR)/$(E2_BASE) ECO_PATCH=$(CURDIR)/$(E2)/patch_nets.txt
+	$(call flow,top) $(E2_FLOW_VARIABLES) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/e2_route.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_route
+	python3 flow/eco/splice_def.py --base $(E2_RESULTS)/5_eco_patched.def --routed $(E2_RESULTS)/5_eco_routed.def \
+	  --nets $(E2_RESULTS)/eco_nets.txt --output $(E2_RESULTS)/5_eco_spliced.def | tee $(E2)/splice.log
+	$(call flow,top) $(E2_FLOW_VARIABLES) run RUN_SCRIPT=$(CURDIR)/flow/eco/e2_load.tcl RUN_LOG_NAME_STEM=5_eco_load
+	cp $(E2_BASE)/6_final.sdc $(E2_RESULTS)/5_route.sdc
+	touch $@
+
+$(E2)/finish.done: $(E2)/route.done
+	$(call flow,top) $(E2_FLOW_VARIABLES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+$(E2)/gds.done: $(E2)/finish.done $(APERTURE)/gds.done
+	$(call flow,top) $(E2_FLOW_VARIABLES) do-gds
+	touch $@
+
+.PHONY: e2-synth e2-patch e2-route e2-finish e2-gds
+e2-synth: e2-grade $(E2)/synth.done
+e2-patch: e2-grade $(E2)/patch.done
+e2-route: e2-grade $(E2)/route.done
+e2-finish: e2-grade $(E2)/finish.done
+e2-gds: e2-grade $(E2)/gds.done

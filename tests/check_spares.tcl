@@ -85,6 +85,54 @@ foreach kind {inv nand2 nor2 nand3 nor3 ao21 oa21 buf dff tielo} {
 verdict clusters [expr {[dict size $clusters] == $expected && ![llength $incomplete]}] \
   "[dict size $clusters] of $expected, [llength $incomplete] without the full mix [lrange $incomplete 0 3]; [join $listing {, }]"
 
+# clusters near the units that SPARE_NEAR names, within SPARE_NEAR_UM of the mean place of each unit's
+# flip-flops, counted by the middle of their two rows
+set unit [$block getDbUnitsPerMicron]
+set far {}
+set counted {}
+foreach {prefix count} $near {
+  set sum_x 0.0
+  set sum_y 0.0
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr flops
+    }
+  }
+  set close 0
+  if {$flops} {
+    set centre_x [expr {$sum_x / $flops}]
+    set centre_y [expr {$sum_y / $flops}]
+    dict for {cluster members} $clusters {
+      set x0 Inf
+      set x1 -Inf
+      set y0 Inf
+      set y1 -Inf
+      foreach member $members {
+        set box [[lindex $member 1] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+      if {hypot(($x0 + $x1) / 2.0 - $centre_x, ($y0 + $y1) / 2.0 - $centre_y) <= [dict get $settings SPARE_NEAR_UM] * $unit} {
+        incr close
+      }
+    }
+  }
+  lappend counted "$prefix $close (at least $count)"
+  if {$close < $count} {
+    lappend far $prefix
+  }
+}
+if {[llength $near]} {
+  verdict near [expr {![llength $far]}] \
+    "clusters within [dict get $settings SPARE_NEAR_UM] um of [join $counted {, }]; [llength $far] units short [join $far {, }]"
+}
+
 # fixed in place
 set loose {}
 foreach {kind inst} $spares {

@@ -65,6 +65,7 @@ export SPARE_CLOCK_DRIVER = u_root_gate.u_icg
 export SPARE_CLOCK_PIN = GCLK
 export SPARE_GATE_FLAVOUR = L
 export SPARE_FLOP_FLAVOUR = R
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_placement.tcl
 endif
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -1,5 +1,4 @@
 source $::env(PROJECT_ROOT)/flow/aperture/pins.tcl
-if {[info exists ::env(SPARE_GRID)]} {
-  source $::env(PROJECT_ROOT)/flow/scripts/spare_cells.tcl
+if {![info exists ::env(SPARE_GRID)]} {
+  source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 }
-source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl

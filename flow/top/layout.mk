@@ -30,6 +30,7 @@ export SPARE_NEAR_UM = 20
 export SPARE_CLOCK_DRIVER = clk
 export SPARE_GATE_FLAVOUR = L
 export SPARE_FLOP_FLAVOUR = R
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_placement.tcl
 endif
 
 # routing layers and their adjustments, which the placer reads too

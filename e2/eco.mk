@@ -69,3 +69,74 @@ e2-patch: e2-grade $(E2)/patch.done
 e2-route: e2-grade $(E2)/route.done
 e2-finish: e2-grade $(E2)/finish.done
 e2-gds: e2-grade $(E2)/gds.done
+
+# the patch's nets on revision 3's layout, and the comparison's nets on the base's, for the run record
+.PHONY: e2-net-report
+e2-net-report: e2-grade $(E2)/finish.done
+	$(call flow,top) $(E2_FLOW_VARIABLES) run RUN_SCRIPT=$(CURDIR)/flow/eco/e2_report.tcl RUN_LOG_NAME_STEM=6_eco_nets \
+	  NETS=$(CURDIR)/$(E2_RESULTS)/eco_nets.txt REPORT=$(CURDIR)/$(E2)/nets.txt
+	cat $(E2)/nets.txt
+	sed -n 's/^nor3 passed_next .* B=\([^ ]*\) C=\([^ ]*\)$$/\1\n\2/p' $(E2)/patch_nets.txt | tr '|' '\n' > $(E2)/comparison_nets.txt
+	test -s $(E2)/comparison_nets.txt
+	$(call flow,top) run RUN_SCRIPT=$(CURDIR)/flow/eco/e2_report.tcl RUN_LOG_NAME_STEM=6_comparison_nets \
+	  NETS=$(CURDIR)/$(E2)/comparison_nets.txt REPORT=$(CURDIR)/$(E2)/comparison.txt
+	cat $(E2)/comparison.txt
+
+# hand-off views of revision 3's top, written as the base's are, from the ECO's final database
+$(E2)/handoff_views.stamp: $(E2)/finish.done FORCE
+	$(call stamp,$@,$(E2_RESULTS)/6_final.odb $(E2_RESULTS)/6_final.spef $(TOP)/views.stamp constraints/eqc_top.sdc \
+	  flow/scripts/block_views.tcl)
+
+$(E2)/handoff_views.done: $(E2)/handoff_views.stamp
+	sed '/set_driving_cell/d' constraints/eqc_top.sdc > $(E2_RESULTS)/eqc_top_views.sdc
+	for corner in slow fast; do \
+	  SIGNOFF_MODE=func $(call flow,top) $(E2_FLOW_VARIABLES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEW_SDC=$(CURDIR)/$(E2_RESULTS)/eqc_top_views.sdc || exit 1; \
+	done
+	touch $@
+
+$(E2)/modes.stamp: $(E2)/finish.done FORCE
+	$(call stamp,$@,$(E2_RESULTS)/6_final.odb $(E2_RESULTS)/6_final.spef $(TOP)/views.stamp constraints/eqc_top.sdc \
+	  flow/scripts/mode_constraints.tcl)
+
+$(E2)/modes.done: $(E2)/modes.stamp
+	$(call mode_constraints,top,constraints/eqc_top.sdc,$(E2_FLOW_VARIABLES))
+	touch $@
+
+.PHONY: e2-handoff-views e2-mode-sdc
+e2-handoff-views: e2-grade $(E2)/handoff_views.done
+e2-mode-sdc: e2-grade $(E2)/modes.done
+
+# revision 3's region of the routed top: the spares in one colour, those that the ECO uses and its nets in
+# another, over grey routing
+E2_PICTURE_AREA ?= 325 112 430 162
+
+.PHONY: e2-picture
+e2-picture: e2-grade $(E2)/finish.done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(E2_RESULTS)/6_final.def IMAGE=doc/images/e2_eco.png RESOLUTION=0.13 \
+	  AREA='$(E2_PICTURE_AREA)' BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef MARK='spare_*' \
+	  MARK_ALSO="$$(awk '$$1 == "spare" { print $$4 }' $(E2_RESULTS)/eco_changes.txt)" \
+	  MARK_NETS=$(E2_RESULTS)/eco_nets.txt GREY_ROUTING=1 SUPPLIES=0 \
+	  $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# The spare inventory of both levels of the base, with the spares that revision 3 uses, from the final DEFs.
+# SPARE_INVENTORY_RUN names the run of the base and SPARE_INVENTORY_E2_RUN that of the ECO.
+SPARE_INVENTORY_RUN ?= unrecorded
+SPARE_INVENTORY_E2_RUN ?= unrecorded
+SPARE_INVENTORY = python3 flow/scripts/spare_inventory.py --top-def $(E2_BASE)/6_final.def \
+  --revision3-def $(E2_RESULTS)/6_final.def --revision3-run '$(SPARE_INVENTORY_E2_RUN)'
+
+.PHONY: spare-inventory spare-inventory-fails
+spare-inventory: e2-grade $(E2)/finish.done
+	$(SPARE_INVENTORY) --run '$(SPARE_INVENTORY_RUN)' --partition-def $(APERTURE_RESULTS)/6_final.def \
+	  --remake 'make GRADE=g11s spare-inventory' --output doc/spare_inventory.rst
+
+# the inventory must refuse a partition whose cluster spare_r2c3 has lost its OR-AND gate
+spare-inventory-fails: e2-grade $(E2)/finish.done
+	sed -E '/^ +- spare_r2c3_oa21_0 /d' $(APERTURE_RESULTS)/6_final.def > $(E2)/no_oa21.def
+	! cmp -s $(APERTURE_RESULTS)/6_final.def $(E2)/no_oa21.def
+	rm -f $(E2)/no_oa21.rst
+	! $(SPARE_INVENTORY) --run bad --partition-def $(E2)/no_oa21.def --output $(E2)/no_oa21.rst > $(E2)/no_oa21.log 2>&1
+	grep -E '^spare inventory: .*no_oa21.def: cluster spare_r2c3 holds no oa21' $(E2)/no_oa21.log
+	test ! -e $(E2)/no_oa21.rst

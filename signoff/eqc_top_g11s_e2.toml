@@ -91,8 +91,17 @@ reason = "test_mode bypasses the reset synchronizers, so during shift the resets
 [frozen]
 start = "build/top_g11s/results/asap7/eqc_top/g11s/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "V5", "V6"]
-reason = "the ECO joins spare cells near the register bank and routes its nets on M1 to M4 alone, with every other net held"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "the ECO joins spare cells near the register bank and routes its nets on M2 to M4 with every other net held; two released nets that gain a pin (the ID address decode and the buffered CTRL.TRAIN) reached M5 and are routed again below it, so M5 and V4 change too"
+
+# Size of the ECO: 11 spares joined and 27 nets routed again in run e2a (eco_nets.txt in the ECO's results):
+# the 9 new gate outputs, the 2 chain nets that the spare flip-flops already drive, the 11 released nets
+# that gain or lose a pin and the 5 tie nets of the clusters used. A rebuild may take other copies of a
+# signal or other clusters, with their ties, so the bound leaves a quarter more; no cell may be added,
+# removed, moved or resized.
+[[goal]]
+figure = "nets_rerouted"
+max = 34.0
 
 [[goal]]
 figure = "cells_added"

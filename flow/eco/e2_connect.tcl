@@ -206,6 +206,7 @@ foreach gate $order {
   }
 }
 set touched {}
+set lost {}
 foreach gate $order {
   set output [lindex $gate 1]
   set inst [dict get $taken $output]
@@ -221,6 +222,7 @@ foreach gate $order {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
       dict set touched [$old getName] 1
+      dict set lost [$old getName] 1
       set kept [$old isDoNotTouch]
       $old setDoNotTouch 0
       $iterm disconnect
@@ -245,6 +247,7 @@ foreach gate $order {
     set iterm [[$block findInst $register] findITerm $pin]
     set old [$iterm getNet]
     dict set touched [$old getName] 1
+    dict set lost [$old getName] 1
     $iterm disconnect
     $iterm connect [dict get $patch_net $output]
     puts $log "pin $register/$pin [$old getName] -> [[dict get $patch_net $output] getName]"
@@ -255,12 +258,19 @@ foreach output [dict keys $patch_net] {
 }
 close $log
 
-# nets whose pins changed, routed again in the scratch session
+# Nets whose pins changed, routed in the scratch session. A released net that only gains pins keeps its
+# wiring there, and the router adds the branches to the new pins.
 set file [open $results/eco_nets.txt w]
+set kept_file [open $results/eco_kept.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $file $name
+  set net [$block findNet $name]
+  if {![dict exists $lost $name] && ![string match eco_* $name] && [$net getWire] ne "NULL"} {
+    puts $kept_file $name
+  }
 }
 close $file
+close $kept_file
 puts "eco: [dict size $taken] spares used, [dict size $touched] nets to route"
 
 write_def $results/5_eco_patched.def

@@ -112,14 +112,15 @@ def run(arguments):
     print(f"e2 patch: {values.width - bin(care).count('1')} of {values.width} vectors left out, where the released "
           f"CTRL.TRAIN next state differs from revision 2's RTL")
 
-    # candidates: the fan-in of the registers that the change touches
-    roots = ["u_regs.ctrl_train", "u_regs.ctrl_adapt", "u_reg_port.read_data[9]", "u_reg_port.read_data[0]",
-             "u_reg_port.read_data[8]", "u_reg_port.read_data[1]", "u_reg_port.done"]
-    candidates = []
+    # candidates: the fan-in of every register of the register bank and its port, where copies of a signal
+    # that the repairs buffered are found too
+    roots = [name for name, (cell, pins) in by_name.items()
+             if name.startswith(("u_regs.", "u_reg_port.")) and cell.startswith("SDFH")]
+    candidates = {}
     for root in roots:
-        for net in values.cone(pin_net(flop(root), "D")):
-            if net not in candidates:
-                candidates.append(net)
+        for net in values.cone(pin_net(root, "D")):
+            candidates.setdefault(net, None)
+    candidates = list(candidates)
     found = {}
     for signal, reference in signals.items():
         for net in candidates:

@@ -11,6 +11,10 @@ set file [open $::env(RESULTS_DIR)/eco_nets.txt]
 set patched [split [string trim [read $file]] \n]
 close $file
 
+set file [open $::env(RESULTS_DIR)/eco_kept.txt]
+set kept [split [string trim [read $file]] \n]
+close $file
+
 set held 0
 set shapes 0
 set shape [odb::new_dbShape]
@@ -21,7 +25,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {[lsearch -exact $patched [$net getName]] >= 0} {
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [lsearch -exact $kept [$net getName]] < 0} {
       odb::dbWire_destroy $wire
     }
     continue

@@ -1,6 +1,7 @@
 """The wiring of the patch's nets, routed in the scratch session, put in place of theirs in the patched DEF."""
 
 import argparse
+import re
 import sys
 
 
@@ -49,7 +50,9 @@ def main():
         print(f"splice: cannot run: {error}")
         sys.exit(1)
     missing = [name for name in patched if name not in base or name not in routed]
-    unrouted = [name for name in patched if name in routed and not any("ROUTED" in line for line in routed[name])]
+    # a net left with one pin, such as a tie cell whose every load the patch took, needs no wiring
+    unrouted = [name for name in patched if name in routed and not any("ROUTED" in line for line in routed[name])
+                and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", "".join(routed[name]).split("+")[0])) > 1]
     if missing or unrouted:
         print(f"splice: cannot run: {len(missing)} patch nets missing {missing[:4]}, {len(unrouted)} unrouted "
               f"{unrouted[:4]}")

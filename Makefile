@@ -87,7 +87,8 @@ $(APERTURE)/floorplan.done: $(APERTURE)/floorplan.stamp
 
 $(APERTURE)/global_place.stamp: $(APERTURE)/floorplan.done FORCE
 	$(call stamp,$@,$(APERTURE)/floorplan.stamp flow/aperture/first_placement.tcl flow/aperture/pins.tcl \
-	  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl flow/scripts/placement_checks.tcl constraints/eqc_aperture.sdc)
+	  flow/scripts/spare_cells.tcl flow/scripts/spare_placement.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/placement_checks.tcl constraints/eqc_aperture.sdc)
 
 $(APERTURE)/global_place.done: $(APERTURE)/global_place.stamp
 	$(call flow,aperture) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -225,7 +226,8 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.stamp
 
 $(TOP)/global_place.stamp: $(TOP)/floorplan.done FORCE
 	$(call stamp,$@,$(TOP)/floorplan.stamp flow/top/first_placement.tcl flow/top/pins.tcl \
-	  flow/scripts/spare_cells.tcl flow/scripts/scan_stitch.tcl flow/scripts/placement_checks.tcl)
+	  flow/scripts/spare_cells.tcl flow/scripts/spare_placement.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/placement_checks.tcl)
 
 $(TOP)/global_place.done: $(TOP)/global_place.stamp
 	$(call flow,top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -307,6 +309,14 @@ top-routed-picture: $(TOP)/finish.done
 	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef BLOCK_DEFS=eqc_aperture=$(TOP_PARTITION_VIEWS)/6_final.def \
 	  SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
 
+# the routed top of G11's base with its spare clusters marked, about 800 pixels wide
+.PHONY: top-spares-picture
+top-spares-picture: $(TOP)/finish.done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def IMAGE=doc/images/top_spares$(GRADE_SUFFIX).png RESOLUTION=0.57 \
+	  BLOCK_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef BLOCK_DEFS=eqc_aperture=$(TOP_PARTITION_VIEWS)/6_final.def \
+	  MARK='spare_*' GREY_ROUTING=1 SUPPLIES=0 $(VIEWER) -gui -no_init -no_splash -exit flow/scripts/picture.tcl
+
 # the top's constraints and taps on its placed layout, with the partition's views
 top-early-placed: $(TOP)/place.done
 	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) --early $(TOP_RESULTS)/3_place.def --out build/signoff/top_early$(GRADE_SUFFIX)
@@ -370,12 +380,20 @@ CHECK_SPARES_STAGE ?= 3_place
 SPARE_CHECK = FLOW_HOME=$(FLOW_HOME) $(VIEWER) -no_init -no_splash -exit tests/check_spares.tcl
 SPARE_CHECK_PARTITION = CONFIG=$(APERTURE_CONFIG) EXTRA_LEFS='$(filter %fakeregfile_32x46.lef %fakeregfile_128x64.lef,$(CHECK_LEFS))'
 
-.PHONY: check-spares top-check-spares check-spares-fails
+.PHONY: check-spares top-check-spares check-spares-fails signoff-spares
 check-spares: $(APERTURE)/place.done
 	DEF=$(APERTURE_RESULTS)/$(CHECK_SPARES_STAGE).def $(SPARE_CHECK_PARTITION) $(SPARE_CHECK)
 
 top-check-spares: $(TOP)/place.done
 	DEF=$(CHECK_RESULTS_$(CHECK_VARIANT))/$(CHECK_SPARES_STAGE).def CONFIG=flow/top/layout.mk EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef $(SPARE_CHECK)
+
+# the spares of both final layouts
+signoff-spares:
+	@failed=0; \
+	DEF=$(CHECK_PARTITION).def $(SPARE_CHECK_PARTITION) $(SPARE_CHECK) | grep -v '^\[INFO' || failed=1; \
+	DEF=$(CHECK_TOP).def CONFIG=flow/top/layout.mk EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef $(SPARE_CHECK) \
+	  | grep -v '^\[INFO' || failed=1; \
+	test $$failed -eq 0
 
 # the check must refuse a partition with one spare gate left unfixed and one of its inputs untied, one spare
 # flip-flop moved off its clock onto a tie net and another cut out of its chain
@@ -468,6 +486,11 @@ g11-design: g11-sources
 	signoff run signoff/eqc_top_g11.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_g11.design
 	signoff run signoff/eqc_aperture_g11.toml -j $(NUM_CORES) --only lock --out build/signoff/eqc_aperture_g11.design
 
+# revision 3 from its patched copy, the bench at G11's period
+.PHONY: e2-design
+e2-design: e2-sources
+	signoff run signoff/eqc_top_g11s_e2.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_g11s_e2.design
+
 # unit runs of both 32-point transforms against the model's vectors; the run passes only on its
 # own last line
 FFT32_FILES := rtl/eqc_pkg.sv rtl/eqc_twiddle_pkg.sv rtl/eqc_cmul.sv rtl/eqc_rot45.sv \
@@ -484,19 +507,19 @@ unit-fft32:
 # on NUM_CORES threads, so that the groups and the flow together stay within the machine's 15 cores. Each
 # group's log is shown when the flow's steps are done. The patched copies of the sources are written first,
 # because a group and the flow both read them and would otherwise write them at the same time.
-CI_SOURCES := g11-sources
-CI_DESIGN_GROUPS := aperture-design,e1-design,g11-design top-design
+CI_SOURCES := g11-sources e2-sources
+CI_DESIGN_GROUPS := aperture-design,e1-design,g11-design top-design,e2-design
 CI_STEPS := check-tools unit-fft32 aperture-place aperture-equivalence aperture-early top-early check-floorplan \
-  check-floorplan-fails signoff-leg-changes-fails g11-aperture-place g11-aperture-early g11-check-period \
-  g11-check-period-fails
+  check-floorplan-fails signoff-leg-changes-fails g11s-aperture-place g11s-check-spares g11s-check-spares-fails \
+  g11s-aperture-early g11s-check-period g11s-check-period-fails
 CI_LOGS := build/ci
 
-# grade G11's steps, each made at GRADE=g11
-CI_G11_STEPS := aperture-place aperture-early check-period check-period-fails
+# the steps of G11's base with spare cells, each made at GRADE=g11s; its partition has G11's period
+CI_G11S_STEPS := aperture-place check-spares check-spares-fails aperture-early check-period check-period-fails
 
-.PHONY: $(CI_G11_STEPS:%=g11-%)
-$(CI_G11_STEPS:%=g11-%): g11-%:
-	$(MAKE) --no-print-directory GRADE=g11 $*
+.PHONY: $(CI_G11S_STEPS:%=g11s-%)
+$(CI_G11S_STEPS:%=g11s-%): g11s-%:
+	$(MAKE) --no-print-directory GRADE=g11s $*
 
 .PHONY: ci
 ci:
@@ -533,7 +556,8 @@ ci:
 
 .PHONY: clean FORCE
 clean:
-	rm -rf build/aperture build/top build/aperture_g11 build/top_g11 build/signoff build/checks build/handoff \
+	rm -rf build/aperture build/top build/aperture_g11 build/top_g11 build/aperture_g11s build/top_g11s build/e2 \
+	  build/signoff build/checks build/handoff \
 	  build/pin_order build/unit build/ci
 FORCE:
 
@@ -932,7 +956,8 @@ else
 endif
 
 # Every project check runs, and the last line counts them. Revision 2 also compares its legs with release
-# 1.0, and grade G11 its pin table.
+# 1.0, grade G11 and its base with spare cells their pin tables, the base and revision 3 their spares, and
+# revision 3 its legs with the base's.
 SIGNOFF_SCRIPTS_base := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-partition-floorplan \
   signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift signoff-xcheck
 SIGNOFF_SCRIPTS_e1 := signoff-flat-timing signoff-leg-table signoff-leg-changes signoff-clock-skew \
@@ -941,9 +966,12 @@ SIGNOFF_SCRIPTS_e1 := signoff-flat-timing signoff-leg-table signoff-leg-changes 
 SIGNOFF_SCRIPTS_g11 := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-pin-table \
   signoff-partition-floorplan signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift \
   signoff-xcheck
+SIGNOFF_SCRIPTS_g11s := $(SIGNOFF_SCRIPTS_g11) signoff-spares
+SIGNOFF_SCRIPTS_e2 := $(SIGNOFF_SCRIPTS_g11) signoff-leg-changes signoff-spares
 
 .PHONY: signoff-scripts
 signoff-scripts:
+	@test -n "$(SIGNOFF_SCRIPTS_$(CHECK_VARIANT))" || { echo "project checks: none listed for $(CHECK_VARIANT)"; exit 1; }
 	@echo "project checks of the layouts $(CHECK_VARIANT) with clk at $(CORE_PERIOD_PS) ps, into $(CHECKS)"; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_SCRIPTS_$(CHECK_VARIANT)); do \
@@ -954,12 +982,14 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of every level from the sources: release 1.0, change E1 on its routed top, then both levels of
-# grade G11, which a make at GRADE=g11 builds and signs off. Each partition goes first, since its top's levels
+# Sign-off of every level from the sources: release 1.0, change E1 on its routed top, both levels of grade
+# G11 and of its base with spare cells, and change E2 on that base's routed top, each grade built and signed
+# off by a make at its own GRADE. Each partition goes first, since its top's levels
 # check needs its passing run on the same GDS. Every run and every set of project checks goes ahead after a
 # failure, and the last line counts them. SIGNOFF_FLAGS (--release for a release) is given to every run.
-SIGNOFF_LEVELS := eqc_aperture:8:base eqc_top:12:base eqc_top_e1:12:base eqc_aperture_g11:8:g11 eqc_top_g11:12:g11
-SIGNOFF_CHECKS := base:base e1:base g11:g11
+SIGNOFF_LEVELS := eqc_aperture:8:base eqc_top:12:base eqc_top_e1:12:base eqc_aperture_g11:8:g11 eqc_top_g11:12:g11 \
+  eqc_aperture_g11s:8:g11s eqc_top_g11s:12:g11s eqc_top_g11s_e2:12:g11s
+SIGNOFF_CHECKS := base:base e1:base g11:g11 g11s:g11s e2:g11s
 SIGNOFF_FLAGS ?=
 
 # Sign-off and hand-off are made at GRADE=base, whose folders are release 1.0's, and reach the other grades
@@ -973,12 +1003,16 @@ grade-base:
 signoff-level:
 	signoff run signoff/$(SIGNOFF_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_LEVEL)
 
-.PHONY: g11-build
+.PHONY: g11-build g11s-build
 g11-build:
 	$(MAKE) --no-print-directory GRADE=g11 aperture-gds aperture-views top-gds g11-sources
 
+# G11's base with spare cells at both levels, and revision 3's ECO on its top with the resynthesized RTL
+g11s-build:
+	$(MAKE) --no-print-directory GRADE=g11s aperture-gds aperture-views top-gds e2-sources e2-synth e2-gds
+
 .PHONY: signoff
-signoff: grade-base aperture-gds aperture-views top-gds e1-finish e1-gds eco-sources g11-build
+signoff: grade-base aperture-gds aperture-views top-gds e1-finish e1-gds eco-sources g11-build g11s-build
 	@passed=0; failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  set -- $${level//:/ }; \
@@ -1046,13 +1080,17 @@ e1-handoff-views: $(TOP)/e1_handoff_views.done
 e1-mode-sdc: $(TOP)/e1_modes.done
 
 # Every view of both levels, from the databases that sign-off reads, with revision 2 of the top (change E1)
-# beside release 1.0 under the name eqc_top_r2, and both levels of grade G11 under names with _g11.
-# HANDOFF_RUN names the run that made the layouts, HANDOFF_E1_RUN the run of the ECO and HANDOFF_G11_RUN
-# that of grade G11.
+# beside release 1.0 under the name eqc_top_r2, both levels of grade G11 under names with _g11, both levels
+# of G11's base with spare cells under names with _g11s, revision 3 of its top (change E2) as eqc_top_r3, and
+# the spare inventory. HANDOFF_RUN names the run that made the layouts, HANDOFF_E1_RUN the run of the ECO,
+# HANDOFF_G11_RUN that of grade G11, HANDOFF_G11S_RUN that of the base with spare cells and HANDOFF_E2_RUN
+# that of revision 3's ECO.
 HANDOFF := build/handoff
 HANDOFF_RUN ?= unrecorded
 HANDOFF_E1_RUN ?= unrecorded
 HANDOFF_G11_RUN ?= unrecorded
+HANDOFF_G11S_RUN ?= unrecorded
+HANDOFF_E2_RUN ?= unrecorded
 HANDOFF_E1_VIEWS := .lef _slow.lib _fast.lib _func.sdc _shift.sdc
 HANDOFF_G11_PARTITION := $(PARTITION_RESULTS_g11)
 HANDOFF_G11_TOP := $(TOP_RESULTS_g11)
@@ -1064,7 +1102,13 @@ HANDOFF_FILES := eqc_top.gds eqc_aperture.gds eqc_top.lef eqc_aperture.lef eqc_t
   eqc_aperture.spef eqc_top_func.sdc eqc_top_shift.sdc eqc_aperture_func.sdc eqc_aperture_shift.sdc \
   eqc_top_r2.gds eqc_top_r2.v eqc_top_r2.spef $(HANDOFF_E1_VIEWS:%=eqc_top_r2%) \
   $(addprefix eqc_aperture_g11,$(HANDOFF_LAYOUT) $(HANDOFF_G11_PARTITION_VIEWS)) \
-  $(addprefix eqc_top_g11,$(HANDOFF_LAYOUT) $(HANDOFF_G11_TOP_VIEWS))
+  $(addprefix eqc_top_g11,$(HANDOFF_LAYOUT) $(HANDOFF_G11_TOP_VIEWS)) \
+  $(addprefix eqc_aperture_g11s,$(HANDOFF_LAYOUT) $(HANDOFF_G11_PARTITION_VIEWS)) \
+  $(addprefix eqc_top_g11s,$(HANDOFF_LAYOUT) $(HANDOFF_G11_TOP_VIEWS)) \
+  $(addprefix eqc_top_r3,$(HANDOFF_LAYOUT) $(HANDOFF_G11_TOP_VIEWS)) eqc_spares.rst
+HANDOFF_G11S_PARTITION := $(PARTITION_RESULTS_g11s)
+HANDOFF_G11S_TOP := $(TOP_RESULTS_g11s)
+HANDOFF_E2_TOP := build/top_g11s/results/asap7/eqc_top/e2
 HANDOFF_RULE := ============================== ============ ================================================================
 
 # the views of grade G11, each level's at the grade's period
@@ -1073,10 +1117,15 @@ g11-handoff-views:
 	$(MAKE) --no-print-directory GRADE=g11 aperture-gds aperture-views aperture-mode-sdc top-gds top-handoff-views \
 	  top-mode-sdc
 
+# the views of the base with spare cells at both levels and of revision 3's top
+.PHONY: g11s-handoff-views
+g11s-handoff-views:
+	$(MAKE) --no-print-directory GRADE=g11s aperture-gds aperture-views aperture-mode-sdc top-gds top-handoff-views \
+	  top-mode-sdc e2-gds e2-handoff-views e2-mode-sdc
 
 .PHONY: handoff handoff-manifest
 handoff: grade-base aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc top-mode-sdc e1-finish \
-  e1-gds e1-handoff-views e1-mode-sdc g11-handoff-views
+  e1-gds e1-handoff-views e1-mode-sdc g11-handoff-views g11s-handoff-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eqc_top.gds
@@ -1099,6 +1148,18 @@ handoff: grade-base aperture-gds aperture-views top-gds top-handoff-views apertu
 	for view in $(HANDOFF_G11_PARTITION_VIEWS); do \
 	  cp $(HANDOFF_G11_PARTITION)/eqc_aperture$$view $(HANDOFF)/eqc_aperture_g11$$view || exit 1; done
 	for view in $(HANDOFF_G11_TOP_VIEWS); do cp $(HANDOFF_G11_TOP)/eqc_top$$view $(HANDOFF)/eqc_top_g11$$view || exit 1; done
+	for view in $(HANDOFF_LAYOUT); do \
+	  cp $(HANDOFF_G11S_PARTITION)/6_final$$view $(HANDOFF)/eqc_aperture_g11s$$view && \
+	  cp $(HANDOFF_G11S_TOP)/6_final$$view $(HANDOFF)/eqc_top_g11s$$view && \
+	  cp $(HANDOFF_E2_TOP)/6_final$$view $(HANDOFF)/eqc_top_r3$$view || exit 1; \
+	done
+	for view in $(HANDOFF_G11_PARTITION_VIEWS); do \
+	  cp $(HANDOFF_G11S_PARTITION)/eqc_aperture$$view $(HANDOFF)/eqc_aperture_g11s$$view || exit 1; done
+	for view in $(HANDOFF_G11_TOP_VIEWS); do \
+	  cp $(HANDOFF_G11S_TOP)/eqc_top$$view $(HANDOFF)/eqc_top_g11s$$view && \
+	  cp $(HANDOFF_E2_TOP)/eqc_top$$view $(HANDOFF)/eqc_top_r3$$view || exit 1; \
+	done
+	cp doc/spare_inventory.rst $(HANDOFF)/eqc_spares.rst
 	$(MAKE) --no-print-directory handoff-manifest
 
 handoff-manifest:
@@ -1113,6 +1174,9 @@ handoff-manifest:
 	  echo "Revision 2 (change E1, files eqc_top_r2): run $(HANDOFF_E1_RUN), on the top of release 1.0"; \
 	  echo "Grade G11 (clk at $(CORE_PERIOD_PS_g11) ps, files eqc_aperture_g11 and eqc_top_g11): run $(HANDOFF_G11_RUN)," \
 	    "both levels from revision 2's sources"; \
+	  echo "G11's base with spare cells (files eqc_aperture_g11s and eqc_top_g11s): run $(HANDOFF_G11S_RUN)"; \
+	  echo "Revision 3 (change E2, files eqc_top_r3): run $(HANDOFF_E2_RUN), a metal-only ECO on the base's top;" \
+	    "spares listed in eqc_spares.rst"; \
 	  echo; \
 	  echo "$(HANDOFF_RULE)"; \
 	  printf '%-30s %12s %s\n' file bytes sha256; \

@@ -2,8 +2,8 @@
 # blocks' in BLOCK_LEFS, the supply nets left out where SUPPLIES is 0, and RESOLUTION in um a pixel (0.1)
 # BLOCK_DEFS (master=def ...) draws the macros of each hardened block's own DEF into every instance of it,
 # and CLOCK_TREE=1 marks the clock tree over grey routing, which needs the viewer started with its GUI;
-# NEW_AGAINST=def marks the cells that this DEF has and that one lacks, over grey routing, and AREA
-# ("x1 y1 x2 y2" in um) draws that window alone
+# NEW_AGAINST=def marks the cells that this DEF has and that one lacks, over grey routing, MARK, MARK_ALSO
+# and MARK_NETS mark cells and nets (below), and AREA ("x1 y1 x2 y2" in um) draws that window alone
 set lef $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -174,6 +174,55 @@ if {[info exists ::env(NEW_AGAINST)]} {
     }
   }
   lappend options -display_option {Misc/Instances/Names false}
+}
+
+# cells by name pattern (MARK, spares say) and a second set (MARK_ALSO) in another colour, with the nets
+# that MARK_NETS lists one a line, over grey routing where GREY_ROUTING is 1
+if {[info exists ::env(MARK)] || [info exists ::env(MARK_ALSO)] || [info exists ::env(MARK_NETS)]} {
+  if {![gui::enabled]} {
+    error "MARK, MARK_ALSO and MARK_NETS need the viewer started with its GUI"
+  }
+  foreach {variable group} {MARK 0 MARK_ALSO 4} {
+    if {![info exists ::env($variable)]} {
+      continue
+    }
+    set marked 0
+    foreach inst [$block getInsts] {
+      foreach pattern $::env($variable) {
+        if {[string match $pattern [$inst getName]]} {
+          gui::highlight_inst [$inst getName] $group
+          incr marked
+          break
+        }
+      }
+    }
+    if {!$marked} {
+      error "$variable matches no cell"
+    }
+    puts "marked $marked cells of $variable"
+  }
+  if {[info exists ::env(MARK_NETS)]} {
+    set file [open $::env(MARK_NETS)]
+    foreach name [split [string trim [read $file]] \n] {
+      if {[$block findNet $name] eq "NULL"} {
+        error "MARK_NETS names $name, which the DEF lacks"
+      }
+      gui::highlight_net $name 1
+    }
+    close $file
+  }
+  lappend options -display_option {Misc/Instances/Names false}
+}
+if {[info exists ::env(GREY_ROUTING)] && $::env(GREY_ROUTING)} {
+  set shade 0x30
+  foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      gui::set_display_controls Layers/[$layer getName] color [format "#%02x%02x%02x" $shade $shade $shade]
+      incr shade 10
+    } elseif {[$layer getType] eq "CUT"} {
+      gui::set_display_controls Layers/[$layer getName] visible false
+    }
+  }
 }
 
 set die [$block getDieArea]

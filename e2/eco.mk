@@ -53,6 +53,7 @@ $(E2)/route.done: $(E2)/route.stamp
 	  --nets $(E2_RESULTS)/eco_nets.txt --output $(E2_RESULTS)/5_eco_spliced.def | tee $(E2)/splice.log
 	$(call flow,top) $(E2_FLOW_VARIABLES) run RUN_SCRIPT=$(CURDIR)/flow/eco/e2_load.tcl RUN_LOG_NAME_STEM=5_eco_load
 	cp $(E2_BASE)/6_final.sdc $(E2_RESULTS)/5_route.sdc
+	cp $(E2_BASE)/scan_chains.txt $(E2_RESULTS)/scan_chains.txt
 	touch $@
 
 $(E2)/finish.done: $(E2)/route.done
@@ -109,7 +110,7 @@ e2-mode-sdc: e2-grade $(E2)/modes.done
 
 # revision 3's region of the routed top: the spares in one colour, those that the ECO uses and its nets in
 # another, over grey routing
-E2_PICTURE_AREA ?= 325 112 430 162
+E2_PICTURE_AREA ?= 392 106 454 148
 
 .PHONY: e2-picture
 e2-picture: e2-grade $(E2)/finish.done
@@ -140,3 +141,15 @@ spare-inventory-fails: e2-grade $(E2)/finish.done
 	! $(SPARE_INVENTORY) --run bad --partition-def $(E2)/no_oa21.def --output $(E2)/no_oa21.rst > $(E2)/no_oa21.log 2>&1
 	grep -E '^spare inventory: .*no_oa21.def: cluster spare_r2c3 holds no oa21' $(E2)/no_oa21.log
 	test ! -e $(E2)/no_oa21.rst
+
+# the patch check must refuse a gate list whose flag takes NAND3 where NOR3 is written
+.PHONY: e2-patch-fails
+e2-patch-fails: e2-grade $(TOP)/finish.done
+	mkdir -p $(E2)
+	sed 's/^nor3 ended_next /nand3 ended_next /' e2/patch.txt > $(E2)/bad_patch.txt
+	! cmp -s e2/patch.txt $(E2)/bad_patch.txt
+	! python3 flow/eco/e2_patch.py --netlist $(E2_BASE)/6_final.v --liberty $(E2_LIBERTY) --patch $(E2)/bad_patch.txt \
+	  --output $(E2)/bad_patch_nets.txt > $(E2)/bad_patch.log
+	grep -x 'e2 patch: next state of train_ended: DIFFERS from revision 3' $(E2)/bad_patch.log
+	grep -x 'e2 patch: next state of train_passed: as revision 3' $(E2)/bad_patch.log
+	grep -x 'e2 patch: FAIL' $(E2)/bad_patch.log

@@ -182,3 +182,11 @@ class Values:
                     if input_pin not in outputs and nets:
                         stack.append(nets[0])
         return found
+
+    def leaves(self, net):
+        """Registers' outputs, macros' outputs and ports that a net's value depends on."""
+        if not hasattr(self, "_leaves"):
+            self._leaves = {}
+        if net not in self._leaves:
+            self._leaves[net] = frozenset(found for found in self.cone(net, limit=10 ** 6) if found not in self.driver)
+        return self._leaves[net]

@@ -82,3 +82,9 @@ g3,2026-12-26,eqc_aperture_g11,sign-off (pass; whole run with --record),43.8,0,9
 g3,2026-12-26,eqc_top_g11,sign-off without drc mutants gatesim coverage rtl (24 pass; --record; ir 1.42%),21.5,0,9.0,0,,
 c5,2026-12-26,all five configurations,release 1.2: clean build of b692bff; --release passes for eqc_aperture eqc_top eqc_top_e1 eqc_aperture_g11 eqc_top_g11; checks 9 of 9 10 of 10 and 9 of 10,21.5,0,9.0,0,0,
 ci,2026-12-26,all,make ci in a fresh clone of 40107f3 with an empty HOME (18 of 18; 12.2 min),,,,,,
+s1,2026-12-26,eqc_aperture_g11s,sign-off (pass; whole run with --record; 24 spare clusters),41.7,0,8.9,0,0,5125
+s1,2026-12-26,eqc_top_g11s,sign-off (pass; whole run with --record; 40 spare clusters; ir 1.42%),33.9,0,9.8,0,0,8206
+s1,2026-12-26,both g11s,project checks (pass; 11 of 11; flat +26.3 ps),26.3,0,9.5,,,
+e2a,2026-12-26,eqc_top_g11s_e2,first ECO on the first base (setup -37.25 ps on access_addr to read_data[0]; spare 34 um off),-37.3,-37.3,,,0,
+e2a,2026-12-26,eqc_top_g11s_e2,first whole run (fail: equiv read_data[9] and gatesim train_ended; reset copy with an address term),,,,,,
+e2a,2026-12-26,eqc_top_g11s_e2,sign-off (pass; whole run with --record; 11 spares; 27 nets rerouted; 0 cells added removed moved resized),33.9,0,9.8,0,0,8206

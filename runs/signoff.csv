@@ -33,6 +33,23 @@ eqc_aperture_g11,setup_slack_ns,0.043759
 eqc_aperture_g11,synth_cells,29000
 eqc_aperture_g11,timed_endpoints,25956
 eqc_aperture_g11,wire_length_um,134310
+eqc_aperture_g11s,bench_cycles_per_symbol,2
+eqc_aperture_g11s,bench_idle_end_ns,7330.74
+eqc_aperture_g11s,bench_idle_start_ns,3445.41
+eqc_aperture_g11s,bench_steady_end_ns,12378.3
+eqc_aperture_g11s,bench_steady_start_ns,641.502
+eqc_aperture_g11s,cell_area_um2,5124.9
+eqc_aperture_g11s,core_area_um2,10137.1
+eqc_aperture_g11s,die_area_um2,11025.6
+eqc_aperture_g11s,excepted_endpoints,0
+eqc_aperture_g11s,exceptions,2
+eqc_aperture_g11s,hold_slack_ns,0.0089
+eqc_aperture_g11s,period_ns,0.908
+eqc_aperture_g11s,power_mw,49.8409
+eqc_aperture_g11s,setup_slack_ns,0.041707
+eqc_aperture_g11s,synth_cells,29000
+eqc_aperture_g11s,timed_endpoints,26052
+eqc_aperture_g11s,wire_length_um,125041
 eqc_top,bench_cycles_per_symbol,2
 eqc_top,bench_idle_end_ns,8073.5
 eqc_top,bench_idle_start_ns,3794.5
@@ -87,3 +104,39 @@ eqc_top_g11,setup_slack_ns,0.021483
 eqc_top_g11,synth_cells,46466
 eqc_top_g11,timed_endpoints,39185
 eqc_top_g11,wire_length_um,321958
+eqc_top_g11s,bench_cycles_per_symbol,2
+eqc_top_g11s,bench_idle_end_ns,7330.74
+eqc_top_g11s,bench_idle_start_ns,3445.41
+eqc_top_g11s,bench_steady_end_ns,12378.3
+eqc_top_g11s,bench_steady_start_ns,641.502
+eqc_top_g11s,cell_area_um2,8206.13
+eqc_top_g11s,core_area_um2,113408
+eqc_top_g11s,die_area_um2,114988
+eqc_top_g11s,excepted_endpoints,1807
+eqc_top_g11s,exceptions,11
+eqc_top_g11s,hold_slack_ns,0.009769
+eqc_top_g11s,max_delays_ns,0.908
+eqc_top_g11s,period_ns,0.908
+eqc_top_g11s,power_mw,438.927
+eqc_top_g11s,setup_slack_ns,0.033893
+eqc_top_g11s,synth_cells,46466
+eqc_top_g11s,timed_endpoints,39345
+eqc_top_g11s,wire_length_um,310710
+eqc_top_g11s_e2,bench_cycles_per_symbol,2
+eqc_top_g11s_e2,bench_idle_end_ns,7330.74
+eqc_top_g11s_e2,bench_idle_start_ns,3445.41
+eqc_top_g11s_e2,bench_steady_end_ns,12378.3
+eqc_top_g11s_e2,bench_steady_start_ns,641.502
+eqc_top_g11s_e2,cell_area_um2,8206.13
+eqc_top_g11s_e2,core_area_um2,113408
+eqc_top_g11s_e2,die_area_um2,114988
+eqc_top_g11s_e2,excepted_endpoints,1815
+eqc_top_g11s_e2,exceptions,11
+eqc_top_g11s_e2,hold_slack_ns,0.009769
+eqc_top_g11s_e2,max_delays_ns,0.908
+eqc_top_g11s_e2,period_ns,0.908
+eqc_top_g11s_e2,power_mw,438.927
+eqc_top_g11s_e2,setup_slack_ns,0.033893
+eqc_top_g11s_e2,synth_cells,46994
+eqc_top_g11s_e2,timed_endpoints,39349
+eqc_top_g11s_e2,wire_length_um,310882

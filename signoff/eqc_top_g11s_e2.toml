@@ -92,7 +92,7 @@ reason = "test_mode bypasses the reset synchronizers, so during shift the resets
 start = "build/top_g11s/results/asap7/eqc_top/g11s/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "the ECO joins spare cells near the register bank and routes its nets on M2 to M4 with every other net held; two released nets that gain a pin (the ID address decode and the buffered CTRL.TRAIN) reached M5 and are routed again below it, so M5 and V4 change too"
+reason = "the ECO joins spare cells near the register bank and routes its nets on M2 to M4 with every other net held; the released nets that gain a pin and reached M5 (in run e2a the inverted reset, the ID address decode and the buffered CTRL.TRAIN) are routed again below it, so M5 and V4 change too"
 
 # Size of the ECO: 11 spares joined and 27 nets routed again in run e2a (eco_nets.txt in the ECO's results):
 # the 9 new gate outputs, the 2 chain nets that the spare flip-flops already drive, the 11 released nets

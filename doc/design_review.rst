@@ -370,3 +370,91 @@ flow, checks and testbench before any design work.
        G11 configurations, with ``rst_n`` of 53 cycles (56 where ``reg_clk`` is 12 core periods);
        sign-off ``exceptions`` on ``eqc_aperture_g11`` and ``eqc_top_g11`` (the reset and
        crossing bounds, since the ``scan_en`` multicycle stands in the flow's reading alone)
+
+Spare cells and revision 3
+--------------------------
+
+G11's base with spare cells and change E2 (the end-of-training flag, made as a metal-only ECO on
+that base's routed top) were reviewed against the requirements, the plan, the released interface,
+the flow's scan and clock scripts and revision 2's ECO records before any design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E2-1
+     - Spare flip-flops were to be dont_touch with every input tied. The scan stitch connects
+       and disconnects ``SI`` on every scan flip-flop, and the tree builder connects ``CLK``, and
+       both stop at a dont_touch instance (ODB-0370). A spare scan flip-flop with ``SE`` tied low
+       loads its D of 0 in shift, so every chain that holds one loses its bits.
+     - serious
+     - Spare gates are dont_touch with every input tied. Spare flip-flops are fixed in place but
+       not dont_touch, with D alone tied and ``CLK``, ``SE`` and ``SI`` wired by the flow, on the
+       level's clock and a chain of that clock (specification, Spare cells). The ECO clears
+       dont_touch on the spares that it uses.
+     - ``make GRADE=g11s check-spares top-check-spares`` (each spare fixed, gate inputs tied,
+       flip-flops on the level's clock, ``scan_en`` and a chain) and ``check-spares-fails``;
+       ``signoff-scan-shift`` through every chain with ``CHECK_VARIANT=g11s`` and ``e2`` (runs s1
+       and e2a)
+   * - E2-2
+     - The set edge of ``TRAIN_ENDED`` was left to timing. Set at the clear's edge, the set path
+       is the comparison path plus a spare gate and up to 20 um of wire, 50 to 60 ps at the slow
+       corner, more than the G11 top's worst slack of +21.5 ps (run c5) if the comparison path is
+       near it. Set one edge later from a copy of the clear, a write of ``CTRL`` with ``TRAIN`` = 1
+       at the clear's edge, which stands, is followed by a set, so the flag reads 1 while training
+       goes on.
+     - serious
+     - The flag is set at C + 9 from registers: a flip-flop holds that the comparison passed at
+       C + 8, and the flag is set if ``CTRL.TRAIN`` then reads 0. A write with ``TRAIN`` = 1 at
+       C + 8 stands and blocks the set, and one at C + 9 wins over it (specification, Revision 3).
+     - ``+test=registers,train_exit,train_ended`` at 908 ps in ``make e2-bench`` and sign-off
+       ``bench`` on ``eqc_top_g11s_e2``: the flag read at C + 8 and C + 9, writes of ``TRAIN`` = 1
+       and 0 at C + 8 and C + 9, ``rst_n`` and ``reg_rst_n`` alone; ``make e2-bench-cross-fails``
+   * - E2-3
+     - The ECO was to map the resynthesized cone onto spares. Synthesis uses kinds (AO32, AO332
+       and every flavour) that no cluster holds, and revision 2's copied cones took 299 gates for
+       90 registers.
+     - serious
+     - The patch is a gate list of 11 spares in a cluster's kinds (``e2/patch.txt``) on released
+       nets found by their function, each matching on two draws of random values and reading no
+       register or port beyond the signal's own. Clusters hold three-input gates too.
+     - ``make GRADE=g11s e2-patch`` (the gate list against revision 3's next states on the base's
+       final netlist) and ``e2-patch-fails``; sign-off ``equiv`` and ``frozen`` on
+       ``eqc_top_g11s_e2`` (run e2a)
+   * - E2-4
+     - An incremental route of the ECO moves released wires, as revision 2's did (8 of 16 legs
+       changed, ``e1-leg-changes`` in ``signoff/pending``), and it moves clock trunks, which a
+       frozen clock tree of cells, places and sinks does not see.
+     - serious
+     - The ECO's nets are routed on M2 to M4 in a scratch session read from the patched DEF, with
+       every other net held as special wiring, and spliced into the patched DEF.
+       ``[frozen].layers`` names M6 to M9 and V5 to V8, which the ECO leaves alone
+       (implementation, Revision 3 as a metal-only ECO).
+     - ``make GRADE=g11s signoff-leg-changes CHECK_VARIANT=e2`` (the ECO's leg table equal to
+       :doc:`leg_table_g11s`, 16 legs); sign-off ``frozen`` with ``layers`` on
+       ``eqc_top_g11s_e2`` (run e2a)
+   * - E2-5
+     - A comparison of the base layers in the GDS of the project's own would copy a check that
+       the sign-off command makes, since its ``[frozen]`` table keeps ``base_layers`` (the same
+       cells in the same places).
+     - serious
+     - ``base_layers`` is kept in the ECO's ``[frozen]`` table, with ``placement`` and the goals
+       of no cell added, removed, moved or resized, and the project writes no comparison.
+     - sign-off ``frozen`` and ``goals`` on ``eqc_top_g11s_e2`` (run e2a)
+   * - E2-6
+     - The plan said one new flip-flop, where the registered set needs two. It tied every input
+       of a spare, while the flip-flops' ``CLK``, ``SE`` and ``SI`` are wired. It put every spare
+       outside every output cone, which is untrue for a spare flip-flop, whose ``QN`` reaches the
+       next scan input. 40 and 24 clusters of ten cells are 0.8% of the cells, not 1%, and the
+       spine's rows are 14,860 um².
+     - minor
+     - Two spare flip-flops. D alone is tied on a flip-flop. Equivalence compares with
+       ``scan_en`` held at 0, as for every flip-flop that scan insertion adds. Clusters of eleven
+       spares and two ties, 0.91% and 0.95% of the cells at synthesis (run s1). The spine's rows
+       are 14,864 um² (implementation, Spare cells).
+     - sign-off ``equiv`` on ``eqc_aperture_g11s`` and ``eqc_top_g11s`` (run s1)

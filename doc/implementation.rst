@@ -1058,6 +1058,357 @@ reads mode ``func``, gave −9.1 ps in all eight copies while sign-off gave the 
 With the margin the flat timing gives +12.9 ps.
 
 
+Spare cells
+-----------
+
+G11's base with spare cells (``make GRADE=g11s``) builds both levels of grade G11 again with G11's
+sources, settings and scripts, in its own build folders (``build/aperture_g11s``,
+``build/top_g11s``) and flow variant ``g11s``. The top reads the ``g11s`` partition's views. The
+clusters, their ties, names and clocks are specified in :doc:`specification` (Spare cells).
+
+The clusters are made in the hook after global placement (``flow/scripts/spare_placement.tcl``),
+which runs ``flow/scripts/spare_cells.tcl`` and then stitches the scan chains, spares included.
+G11 stitches its chains after the first global placement, which runs before the pins are placed.
+The base stitches them after the second, so that the clusters meant for a unit stand where the
+unit's flip-flops ended up.
+
+Counts and mix
+~~~~~~~~~~~~~~
+
+The spares are sized at about 1% of each level's cells.
+
+.. list-table:: Count of clusters
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis (run s1)
+     - clusters
+     - spare cells (with ties)
+     - share
+   * - ``eqc_aperture``
+     - 29,000
+     - 24, a grid of 6 by 4
+     - 264 (312)
+     - 0.91%
+   * - ``eqc_top``
+     - 46,466
+     - 40, a grid of 17 by 2 and 6 near units
+     - 440 (520)
+     - 0.95%
+
+In the partition 1% would be 26 clusters, and the nearest full grid below is 6 columns by 4 rows.
+At the top 1% would be 42. Its grid of 17 columns by 2 rows follows the spine's long, narrow shape,
+and six more clusters are kept for the register bank, its port and the slicer, where changes to
+the register map and the training logic fall.
+
+A late fix is most often an enable or select term (inverters, two-input NAND and NOR), a decode of
+a few address bits (three-input NAND and NOR), a set, clear or multiplexer term of a register
+(AO21, OA21), a buffer on a long wire, or a register that delays a signal by a cycle (a scan
+flip-flop). A fix that needs more of one kind than a cluster holds takes it from the next
+cluster.
+
+In the kit's LEF the lower row of a cluster takes 3.294 um and the upper row 2.862 um, on rows
+0.27 um high. A cluster therefore stands on 3.294 um by 0.54 um, and its cells take 1.662 um²
+(0.846 um² of gates, 0.729 um² of flip-flops and 0.087 um² of ties). The partition's 24 clusters
+take 39.9 um², 0.39 points of its 10,137 um² core, and the top's 40 take 66.5 um², 0.45% of the
+spine's 14,864 um² of rows.
+
+Pitch and places
+~~~~~~~~~~~~~~~~
+
+A spare can be joined across about 20 um at most (:doc:`specification`, Revision 3), so the grids
+keep every point of the placeable area within that reach. The partition's pitch of 16.776 um by
+25.178 um leaves no point of the core farther than 15.1 um from a grid point, and the top's pitch
+of 26.454 um by 17.55 um no point of the spine farther than 15.9 um. A cluster that macros or
+their halos push off its point stands at the nearest free sites.
+
+The clusters near a unit are placed around the mean place of the unit's flip-flops after global
+placement, up to a third of ``SPARE_NEAR_UM`` off it.
+
+.. list-table:: Clusters near units, final layout of run s1
+   :header-rows: 1
+
+   * - unit
+     - mean place of its flip-flops (um)
+     - clusters within 20 um
+     - its own clusters
+   * - ``u_regs``
+     - 421.3, 129.8
+     - 8
+     - ``regs0`` 8.2 um, ``regs1`` 7.6 um
+   * - ``u_reg_port``
+     - 446.4, 126.6
+     - 5
+     - ``regport0`` 8.1 um, ``regport1`` 4.7 um
+   * - ``u_slicer``
+     - 416.7, 127.2
+     - 6
+     - ``slicer0`` 8.2 um, ``slicer1`` 6.9 um
+
+Distances are taken to a cluster's centre. The rule reads the mean place of a unit's flip-flops,
+not the cells that a later fix will touch, which may stand farther off.
+
+Settings and check
+~~~~~~~~~~~~~~~~~~
+
+The settings are the ``SPARE_*`` variables of flow variant ``g11s`` in ``flow/aperture/config.mk``
+and ``flow/top/layout.mk``. They give the regions, grids, units and flavours of the
+specification, and the driver of the spares' clock.
+
+``tests/check_spares.tcl`` reads a placed or final DEF with those settings. It checks that every
+cluster holds the full mix, that enough clusters stand within ``SPARE_NEAR_UM`` of each unit of
+``SPARE_NEAR``, that every spare is fixed, that every input of an unused spare gate is on a tie
+cell of its own cluster, and that every spare flip-flop is on the level's clock and ``scan_en``
+and on a chain beside flip-flops of the same clock.
+
+* ``make GRADE=g11s check-spares top-check-spares`` runs it on the placed levels, and on the final
+  layouts with ``CHECK_SPARES_STAGE=6_final``.
+* ``signoff-spares`` runs it on both final layouts among the project checks.
+* ``check-spares-fails`` shows it refusing a partition with a spare gate unfixed and untied, a
+  spare flip-flop moved to a tie net and another cut out of its chain.
+
+``flow/scripts/spare_inventory.py`` writes :doc:`spare_inventory`.
+
+Results
+~~~~~~~
+
+Run s1 passed sign-off at both levels and the 11 project checks, with no allowance for the spares
+in any check. Its figures against the targets are in the README. Those that the spares move are
+listed below.
+
+.. list-table:: G11 and its base with spare cells
+   :header-rows: 1
+
+   * - figure
+     - G11 (run c5)
+     - base (run s1)
+   * - partition utilization, target 54% within 2
+     - 55.3%
+     - 55.8%
+   * - cell area, partition / top
+     - 5,076.2 / 8,091.1 um²
+     - 5,124.9 / 8,206.1 um²
+   * - idle power, at most 15% of full load
+     - 2.6%
+     - 2.8%
+   * - clock sinks added, partition / top
+     -
+     - 48 behind the root gate / 80 on the ungated ``clk``
+   * - longest chain, partition / top
+     - 1,596 / 1,346
+     - 1,608 / 1,357
+
+The spares take 0.39 points of the partition's utilization, and the tree and repairs of another
+placement the rest. The stitch orders each level's flip-flops by place and balances the
+chains of a clock, so every chain grows by its share of the spares wherever they stand. The
+partition's 48 spare flip-flops lie 13, 11, 8 and 16 on chains 0 to 3, and each chain grew by 12.
+The top's 80 lie 38, 8 and 34 on chains 34, 35 and 37, and each core chain grew by 11 or 12. The
+``reg_clk`` chain is unchanged. The lengths are listed in :doc:`integration` (Spare cells and
+revision 3).
+
+The first build made the clusters after the first global placement, before the pins were placed,
+and the register port's flip-flops then moved towards its pins, far from its two clusters.
+``runs/g11s.rst`` records that build and the change.
+
+Revision 3 as a metal-only ECO
+------------------------------
+
+Revision 3 (:doc:`specification`, Revision 3) is made on the routed top of run s1, in flow variant
+``e2`` of that top (``build/top_g11s/results/asap7/eqc_top/e2``). The partition, the base's
+database and every script of the base stay as they are. The changes to the RTL, the model and the
+testbench are patches in ``e2/``, applied to a copy in ``build/e2/src``. No cell is added,
+removed, moved, resized or swapped in threshold, and no clock net changes.
+
+.. list-table:: ECO stages (``e2/e2.mk``, ``e2/eco.mk``, each at ``GRADE=g11s``)
+   :header-rows: 1
+
+   * - stage
+     - target
+     - what it does
+   * - sources
+     - ``e2-sources``
+     - G11's copy of the sources with ``e2/*.patch`` applied
+   * - synthesis
+     - ``e2-synth``
+     - revision 3's RTL synthesized, the netlist against which the ECO is proved
+   * - patch
+     - ``e2-patch``
+     - ``flow/eco/e2_patch.py``: the gate list of ``e2/patch.txt`` on the base's final netlist
+   * - ECO
+     - ``e2-route``
+     - ``flow/eco/e2_connect.tcl``, ``e2_route.tcl``, ``splice_def.py`` and ``e2_load.tcl``: the
+       spares joined, the patch's nets routed and spliced in, written as the variant's
+       ``5_route.odb`` with the base's chain list
+   * - finish
+     - ``e2-finish``, ``e2-gds``
+     - the flow's own fill, final report, extraction and stream, with the partitions merged in
+
+Patch
+~~~~~
+
+No tool computes a patch, and synthesis of the changed cone uses kinds (AO32, AO332 and every
+flavour) that no cluster holds. The patch is therefore written by hand as a gate list in a
+cluster's kinds (``e2/patch.txt``), on signals that the base's netlist already carries, each named
+by its function. A name ending in ``_n`` is the signal inverted. A spare flip-flop's output is its
+``QN``, so it carries its register inverted.
+
+.. list-table:: Gate list and the spares taken in run e2a
+   :header-rows: 1
+
+   * - output
+     - kind
+     - function
+     - spare
+   * - ``passed_next``
+     - ``nor3``
+     - the comparison passes: core running, exit window open and error power below
+       ``TRAIN_EXIT``
+     - ``spare_slicer1_nor3_0``
+   * - ``train_passed_n``
+     - ``dff``
+     - the held comparison
+     - ``spare_slicer1_dff_1``
+   * - ``ctrl_clear``
+     - ``nor2``
+     - a write of ``CTRL`` with ``TRAIN`` = 1
+     - ``spare_regs1_nor2_0``
+   * - ``ended_kept``
+     - ``oa21``
+     - low when the flag is set (held comparison and ``CTRL.TRAIN`` at 0) or already set
+     - ``spare_slicer1_oa21_0``
+   * - ``ended_next``
+     - ``nor3``
+     - the flag's next state, cleared by reset and by ``ctrl_clear``
+     - ``spare_regs1_nor3_0``
+   * - ``train_ended_n``
+     - ``dff``
+     - the flag
+     - ``spare_slicer1_dff_0``
+   * - ``status_address_local``
+     - ``inv``
+     - no read of ``STATUS``
+     - ``spare_regs1_inv_0``
+   * - ``status_flag``
+     - ``nor2``
+     - the flag on a read of ``STATUS``
+     - ``spare_slicer1_nor2_0``
+   * - ``read9``
+     - ``ao21``
+     - the old D of ``u_reg_port.read_data[9]`` ORed with the access and ``status_flag``, into
+       that D
+     - ``spare_regport1_ao21_0``
+   * - ``id_address``
+     - ``inv``
+     - a read of ``ID``
+     - ``spare_regs1_inv_1``
+   * - ``read0``
+     - ``ao21``
+     - the old D of ``u_reg_port.read_data[0]`` ORed with the access and ``id_address``, into
+       that D
+     - ``spare_regport0_ao21_0``
+
+Before the gate list was written, the slack of the comparison was read on the base (``make
+GRADE=g11s e2-net-report``). The power comparison's output had +139.8 ps and the exit-wait decode
++399.8 ps at the slow corner, so ``train_passed`` takes them through one NOR3, and the flag is set
+from registers one edge later. After the ECO the comparison's output has +117.7 ps (run e2a).
+
+Synthesis and the repairs name nets differently in every run, so ``flow/eco/e2_patch.py`` finds
+each signal by its function. It gives every register output and input port of the base's final
+netlist random values, evaluates the fan-in of the registers that the change touches with the
+cells' Liberty functions, and takes as a signal every net that equals the signal's function of
+the registers, or its inverse. A net counts only if it matches on two draws of 8,192 vectors and
+reads no register or port beyond the signal's own. The script then evaluates the gate list on
+those nets and compares the next states of the two new flip-flops and of read data bits 9 and 0
+with revision 3's. In run e2a every signal was found and all four next states matched. This
+selection is not a proof. The sign-off command's equivalence check of the ECO's netlist against
+the resynthesized revision 3 RTL is. ``make GRADE=g11s e2-patch-fails`` shows the script refusing
+a gate list with a NAND3 where the flag needs a NOR3.
+
+Spares
+~~~~~~
+
+``flow/eco/e2_connect.tcl`` works on a copy of the base's final database. It takes the gates whose
+inputs are all released first, then the rest, and puts each on the free spare of its kind nearest
+the mean place of the cells that it joins. A gate that drives a register's D goes midway between
+the register and the old driver of that D. Where several released nets carry a signal, it takes
+the one driven nearest the spare, preferring nets whose wiring stays on M4 or below. It clears
+dont_touch on the spares that it uses, moves their inputs from the tie nets to the patch's nets,
+gives each gate's output a new net ``eco_OUTPUT`` and moves the D of the two read data flip-flops
+to the new drivers. A spare flip-flop's ``QN`` keeps its scan net, which the patch now reads too,
+so no chain changes. Every change is written to ``eco_changes.txt`` and the nets whose pins
+changed to ``eco_nets.txt``.
+
+In run e2a the 11 gates took spares of four clusters (``slicer1``, ``regs1``, ``regport0`` and
+``regport1``), 0.3 to 6.7 um from the places of their connections. 27 nets changed: the 9 new
+gate outputs, the 2 scan nets of the spare flip-flops, 11 released nets that gained or lost a pin
+and 5 tie nets.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The router moves sound wires of released nets to make way for new ones, and fixed wiring or
+dont_touch does not stop it (Revision 2 as an ECO). The patch's nets are therefore routed in a
+scratch session (``flow/eco/e2_route.tcl``) read from the patched DEF, in which every other net is
+made special and holds its shapes as special wiring. Only the patch's nets are routed, on M2 to M4
+(``ECO_MIN_LAYER``, ``ECO_MAX_LAYER``). ``flow/eco/splice_def.py`` puts their wiring in place of
+the old in the patched DEF, and ``e2_load.tcl`` reads the result as the variant's routed
+database.
+
+In run e2a the session held 58,952 nets with 965,806 shapes and routed the 27 in about 3 s,
+289 um of wire (36 um on M2, 94 um on M3 and 157 um on M4), with no violation. A released net that
+gains a pin is routed again on M2 to M4. Three of the 11 had no copy below M5 (the inverted reset
+``_020303_``, the ``ID`` address decode ``_032280_`` and the buffered ``CTRL.TRAIN``
+``_021112_``), so their M5 wiring and the V4 cuts under it are gone.
+
+The masks that revision 3 leaves alone are therefore the base layers, M6 to M9 and V5 to V8, which
+``[frozen].layers`` of ``signoff/eqc_top_g11s_e2.toml`` keeps. M2 to M4 with V1 to V3 carry the
+patch, and M5 and V4 change by the three nets. Keeping M5 too would need a route that adds
+branches to held wiring, or decodes built from other released nets.
+
+Results
+~~~~~~~
+
+``eqc_top_g11s_e2`` passed sign-off in run e2a, and the 12 project checks passed on its layout.
+
+.. list-table:: Revision 3 (run e2a)
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - run e2a
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 0 each
+   * - nets rerouted
+     - at most 34
+     - 27
+   * - ports, pins, pin order, outline, placement, base layers, clock tree
+     - kept
+     - kept
+   * - M6 to M9, V5 to V8
+     - kept
+     - kept
+   * - leg table (``signoff-leg-changes``)
+     - equal to the base's
+     - equal, 16 legs
+   * - setup / hold, sign-off
+     -
+     - +33.9 / +9.8 ps, as the base's
+   * - setup / hold, flat timing
+     -
+     - +26.3 / +9.5 ps, as the base's
+
+The bound on nets rerouted is the 27 nets of the net list and a quarter more, since a rebuild may
+take other copies of a signal or other clusters with their ties.
+
+Two earlier attempts failed, and ``runs/e2.rst`` records both. The first route, on the
+first build of the base, took the AO21 of ``ID`` bit 0 34 um from ``read_data[0]`` and missed the
+register port's crossing by 37 ps. That led to the clusters made after global placement and to
+the place of a gate that drives a register's D. The first whole sign-off run failed equivalence
+and the gate-level run of the flag, because the net taken for the inverted reset also read the
+register address and had matched on a single draw. That led to the second draw and the rule on
+the registers that a net reads.
+
 Flow
 ----
 

@@ -305,6 +305,57 @@ For the chip, G11 differs from revision 2 at 1.0 GHz in the following:
 The register map, the identifier (``ID`` reads 0x45514302) and the automatic end of training are
 those of revision 2, listed under Revision 2 above.
 
+Spare cells and revision 3
+--------------------------
+
+G11's base with spare cells is grade G11 with spare clusters at both levels, and revision 3 is that
+base's top with the end-of-training flag made in the metal layers alone (:doc:`specification`,
+Spare cells and Revision 3). Both keep G11's period, outline, pins, floorplan, clocks, port
+budgets and reset lengths, listed under Speed grade G11 above. Release 1.2's G11 has no spare
+cells, so a chip that may need a later fix in the metal layers alone, or that takes revision 3,
+must be built with the base's views.
+
+.. list-table:: Views of the base and of revision 3
+   :header-rows: 1
+
+   * - function
+     - top
+     - partition
+     - pins and budgets
+   * - G11's base with spare cells, revision 2
+     - ``eqc_top_g11s.*``
+     - ``eqc_aperture_g11s.*``
+     - :doc:`pin_order_g11`, ``doc/port_budgets_g11.toml``
+   * - revision 3
+     - ``eqc_top_r3.*``
+     - ``eqc_aperture_g11s.*``
+     - :doc:`pin_order_g11`, ``doc/port_budgets_g11.toml``
+
+The views are of the same kinds as G11's and stand beside them in ``build/handoff/``, with
+``eqc_spares.rst``, a copy of :doc:`spare_inventory`. The manifest names the runs of the base
+(``HANDOFF_G11S_RUN``) and of revision 3 (``HANDOFF_E2_RUN``). Every view names the cells
+``eqc_top`` and ``eqc_aperture``, so a chip takes one set whole. The spares make the base's
+netlists differ from G11's, so no view of the base may be combined with one of release 1.2's G11.
+
+For the chip, the base differs from G11 in the following:
+
+* Each partition holds 24 spare clusters and the top 40, 3,016 spare and tie cells in the chip.
+  They are fixed in place and unused, and the outputs of the spare gates are open.
+* The spare flip-flops are sinks of the clock trees, 48 behind each partition's root gate and 80
+  on the top's ungated ``clk``, and stand on the chains of ``clk``. In run s1 the partition's
+  chains hold 1,607 flip-flops (chains 0 to 2) and 1,608 (chain 3), and the top's 1,356 (chains
+  32 to 35 and 37) and 1,357 (chains 36 and 38). Chain 39 on ``reg_clk`` keeps 80.
+* No spare is on ``reg_clk``, so a later change in the register port's ``reg_clk`` domain needs
+  new cells.
+
+Revision 3 changes the register map alone: ``STATUS`` bit 9 reads ``TRAIN_ENDED`` and ``ID`` reads
+0x45514303 (:doc:`interface`, Register map). Its ports, pins, pin order, outline, cell places,
+chains and clock tree are the base's, and in run e2a its legs equal those of
+:doc:`leg_table_g11s`. Its masks differ from the base's only in the metal and via layers up to M5
+and V4 (:doc:`implementation`, Revision 3 as a metal-only ECO). The 11 spares that it uses are all at the top and are marked in
+:doc:`spare_inventory`, so 429 of the top's 440 spare gates and flip-flops, and every spare of the
+partitions, remain for a later change.
+
 Estimates and checks not run
 ----------------------------
 

@@ -88,3 +88,5 @@ s1,2026-12-26,both g11s,project checks (pass; 11 of 11; flat +26.3 ps),26.3,0,9.
 e2a,2026-12-26,eqc_top_g11s_e2,first ECO on the first base (setup -37.25 ps on access_addr to read_data[0]; spare 34 um off),-37.3,-37.3,,,0,
 e2a,2026-12-26,eqc_top_g11s_e2,first whole run (fail: equiv read_data[9] and gatesim train_ended; reset copy with an address term),,,,,,
 e2a,2026-12-26,eqc_top_g11s_e2,sign-off (pass; whole run with --record; 11 spares; 27 nets rerouted; 0 cells added removed moved resized),33.9,0,9.8,0,0,8206
+c6,2026-12-26,all eight configurations,release 1.3: clean build of da93f4a; --release passes for all eight; checks 9 of 9 9 of 10 10 of 10 11 of 11 12 of 12,33.9,0,9.8,0,0,
+ci,2026-12-26,all,make ci in a fresh clone of da93f4a with an empty HOME (22 of 22; 13.4 min),,,,,,

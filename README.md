@@ -16,10 +16,100 @@ south row flipped, each with its three register files, and the spine with the co
 transform, slicer and error transform between them. The soft output and register port are on
 the east edge.
 
-Two revisions and two speed grades stand side by side. Release 1.0 is revision 1. Release 1.1 is
+Three revisions and two speed grades stand side by side. Release 1.0 is revision 1. Release 1.1 is
 revision 2, which ends training on its own (change E1) and is made as an ECO on the routed top of
 release 1.0. Release 1.2 adds speed grade G11: revision 2 at 1.1 GHz, both levels built again in
-release 1.0's outline, pins and port budgets.
+release 1.0's outline, pins and port budgets. Release 1.3 adds G11's base with spare cells at both
+levels, and revision 3 (change E2, an end-of-training flag) made on its routed top in the metal
+layers alone.
+
+## Release 1.3
+
+**Release 1.3 adds G11's base with spare cells and revision 3, built from the sources of commit
+da93f4a.** The base (`make GRADE=g11s`) is grade G11 again at 908 ps, with release 1.0's floorplan,
+pins and grid and G11's settings, and with clusters of spare cells at both levels: 24 in each
+partition and 40 at the top, each of two inverters, NAND2, NOR2, NAND3, NOR3, AO21, OA21, a
+buffer, two scan flip-flops and two tie cells (`doc/specification.rst`, Spare cells). The gates
+are tied and dont_touch, the flip-flops are clocked and on the scan chains from the base build, and
+every spare is listed by name and place in `doc/spare_inventory.rst`. Revision 3 (change E2) adds
+the sticky flag `TRAIN_ENDED` in `STATUS` bit 9, set at C + 9 from registers, and raises `ID` to
+0x45514303 (`doc/interface.rst`). It is made on the base's routed top as a metal-only ECO
+(`make GRADE=g11s e2-gds`): a hand-written gate list in the spares' kinds (`e2/patch.txt`), its
+released inputs found by function in the base's netlist, eleven spares joined, and the patch's 27
+nets routed on M2 to M4 in a scratch session in which every other net is held as special wiring
+(`doc/implementation.rst`, Revision 3 as a metal-only ECO). Release 1.0, revision 2 and release
+1.2's G11 build as before.
+
+![spares of the g11s top](doc/images/top_spares_g11s.png)
+
+The routed top of the base (run s1, `make GRADE=g11s top-spares-picture`), its spare clusters in
+green along the spine and denser at the east end, near the register bank, its port and the slicer.
+
+![revision 3's region](doc/images/e2_eco.png)
+
+Revision 3's region of the top (run e2a, `make GRADE=g11s e2-picture`): spares in green, the
+eleven that the ECO uses in orange, and its nets in yellow over grey routing.
+
+Run c6 emptied the build folder and ran, from commit da93f4a, `make signoff SIGNOFF_FLAGS=--release`
+(every layout of releases 1.0 to 1.3 to GDS, the sign-off command's release run of each of the
+eight configurations, and the project's checks on the five top layouts) and `make handoff`
+(`runs/c6.rst`). Every release run gave SIGNOFF PASS: `eqc_aperture`, `eqc_top`, `eqc_top_e1`,
+`eqc_aperture_g11`, `eqc_top_g11`, `eqc_aperture_g11s`, `eqc_top_g11s` and `eqc_top_g11s_e2`.
+The project's checks passed 9 of 9 on release 1.0, 9 of 10 on revision 2 (the pending leg
+comparison), 10 of 10 on G11, 11 of 11 on the base and 12 of 12 on revision 3, and the release
+runs' figures of the base and of revision 3 equal those of runs s1 and e2a. Releases 1.0 to 1.2
+rebuilt to the sha256 of release 1.2's manifest (the GDS aside, equal in size). `make ci` passed 22 of 22 in a fresh clone of commit da93f4a with an empty HOME, in
+13.4 minutes.
+
+- **Closed:** every target of the specification at both levels of the base and on revision 3's
+  top at 908 ps, every locked limit of `eqc_aperture_g11` and `eqc_top_g11` included unchanged by
+  `eqc_aperture_g11s`, `eqc_top_g11s` and `eqc_top_g11s_e2`, the ECO's goals (below), the
+  project's checks on the base (11 of 11) and on revision 3 (12 of 12, its legs equal to the
+  base's), review findings E2-1 to E2-6 (`doc/design_review.rst`), and every G11 run now holding
+  `rst_n` for the grade's minimum of 53 cycles.
+- **Open:** the leg comparison of revision 2 (`e1-leg-changes` in `signoff/pending`, unchanged
+  since release 1.1). Nothing of the base or of revision 3 is open.
+- **Checked in part:** the ECO changes M5 and V4 as well as M1 to M4, because three released nets
+  that gain a pin had wiring on M5 and are routed again below it; `[frozen]` keeps M6 to M9 and V5
+  to V8. A `STATUS` read at C + 9 may return either value, so no run tells a flag set at C + 8 from
+  one set at C + 9; the edge rests on the equivalence proof. The revision 3 cases read `STATUS`
+  only while the flag is clear, so the flag is checked by the testbench and not against the
+  model. The near-unit clusters are measured from the mean place of a unit's flip-flops. As
+  before, DRC is sampled and one seed was run (`runs/g11s.rst`, `runs/e2.rst`,
+  `doc/verification.rst`).
+
+| target | specification | G11 (release 1.2) | run | base with spares | run | revision 3 | run |
+|---|---|---|---|---|---|---|---|
+| core clock | G11 at most 909 ps | 908 ps | c5 | 908 ps | s1, c6 | 908 ps | e2a, c6 |
+| sign-off, whole run | SIGNOFF PASS | both levels | c5 | both levels | s1, c6 | top | e2a, c6 |
+| partition, setup (SS) / hold (FF) | 30 ps and 8 ps uncertainty, 5% OCV | +43.8 / +9.6 ps | c5 | +41.7 / +8.9 ps | s1, c6 | the base's | e2a, c6 |
+| top, setup (SS) / hold (FF) | as above | +21.5 / +9.0 ps | c5 | +33.9 / +9.8 ps | s1, c6 | +33.9 / +9.8 ps | e2a, c6 |
+| flat timing, setup (SS) / hold (FF) | no negative slack | +12.9 / +9.0 ps | c5 | +26.3 / +9.5 ps | s1, c6 | +26.3 / +9.5 ps | e2a, c6 |
+| skew across both levels (SS) | 100 ps at most | 32.4 ps | c5 | 35.5 ps | s1, c6 | 35.5 ps | e2a, c6 |
+| partition utilization | 54% within 2 | 55.3% | c5 | 55.8% | s1, c6 | the base's | e2a, c6 |
+| channels | 12 um at most | 9.936 um | c5 | 9.936 um | s1, c6 | 9.936 um | e2a, c6 |
+| die area, partition / top | 11,030 / 115,000 um² | 11,025.6 / 114,988 um² | c5 | 11,025.6 / 114,988 um² | s1, c6 | 114,988 um² | e2a, c6 |
+| SLVT share, partition / top | 32% at most | 10.8% / 6.8% | c5 | 12.7% / 8.8% | s1, c6 | 12.7% / 8.8% | e2a, c6 |
+| idle standard-cell power | 15% of full load at most | 2.6% | c5 | 2.8% | s1, c6 | 2.8% | e2a, c6 |
+| static IR drop, partition / top | 0.75% / 2.25% | 0.59% / 1.42% | c5 | 0.47% / 1.42% | s1, c6 | 1.42% (top) | e2a, c6 |
+| legs | equal, at most three stations | three on every leg | c5 | three on every leg | s1, c6 | equal to the base's | e2a, c6 |
+| pin table | release 1.0's | equal at both levels | c5 | equal at both levels | s1, c6 | equal | e2a, c6 |
+| scan | every chain shifts on its clock | 40 chains | c5 | 40 chains, spares on them | s1, c6 | 40 chains | e2a, c6 |
+| spares | clusters fixed, tied, clocked, on chains | none | | 24 a partition, 40 at the top | s1, c6 | 11 used | e2a, c6 |
+| mutants, partition (all / control) | 85% of 30, 70% of 20 | 27 / 17 | c5 | 27 / 17 | s1, c6 | | |
+| mutants, top (all / control) | as above | 26 / 15 | c5 | 26 / 15 | s1, c6 | 26 / 15 | e2a, c6 |
+| coverage, top (lines / branches) | 90% | 99.3% / 98.5% | c5 | 99.3% / 98.5% | s1, c6 | 99.3% / 98.5% | e2a, c6 |
+| power on the workload, partition / top | | 49.8 / 438.7 mW | c5 | 49.8 / 438.9 mW | s1, c6 | 438.9 mW | e2a, c6 |
+
+| ECO figure (revision 3) | goal | runs e2a, c6 |
+|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
+| nets rerouted | at most 34 (27 of the net list and a quarter more) | 27 |
+| ports, pins, pin order, outline, placement, base layers, clock tree | kept, nothing excepted | kept |
+| metal and via layers left alone | named in `[frozen].layers` | M6 to M9 and V5 to V8 kept |
+| equivalence with revision 3's RTL, synthesized | proved | passed |
+| spares used | from the clusters | 11 of 520 at the top (2 flip-flops, 9 gates) |
+| patch wiring | lowest metals that reach the pins | 289 um on M2 to M4 |
 
 ## Release 1.2
 
@@ -196,6 +286,11 @@ of commit 054ac21 with an empty HOME, in 11.2 minutes.
 in their release runs (run c5) at 908 ps, and the project's checks pass 10 of 10 on the G11
 layouts. The layouts are built from commit b692bff.
 
+**G11's base with spare cells and revision 3: signed off.** `eqc_aperture_g11s` and `eqc_top_g11s`
+give SIGNOFF PASS in their whole runs with `--record` (run s1), and `eqc_top_g11s_e2` on the ECO's
+layout (run e2a), with its frozen table and goals. The project's checks pass 11 of 11 on the base
+and 12 of 12 on revision 3. Run c6 gave every release run SIGNOFF PASS from commit da93f4a.
+
 **RTL freeze** is declared at commit fc25d13, the last change to `rtl/`, which is now under the
 lock. Revision 2's RTL changes are patches in `eco/`. The outline
 (partition die 104.976 by 105.03 um, top die 454.032 by 253.26 um) is derived in
@@ -239,8 +334,10 @@ the source commit and the run that made the layout. Revision 2's views of the to
 them as `eqc_top_r2.*` (GDS, LEF, Liberty at both corners, netlist, SPEF and the constraints of
 each mode); both revisions name the cell `eqc_top`, so a chip takes one or the other. Grade G11's
 views of both levels are `eqc_aperture_g11.*` and `eqc_top_g11.*`, with their own pin-order page
-and budgets (`doc/pin_order_g11.rst`, `doc/port_budgets_g11.toml`). Nothing of
-it is committed. The pins and
+and budgets (`doc/pin_order_g11.rst`, `doc/port_budgets_g11.toml`). The views of G11's base with
+spare cells are `eqc_aperture_g11s.*` and `eqc_top_g11s.*`, revision 3's top is `eqc_top_r3.*`,
+and `eqc_spares.rst` is the spare inventory (`doc/integration.rst`, Spare cells and revision 3).
+Nothing of it is committed. The pins and
 port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the legs in
 `doc/leg_table.rst` and the rest of what the chip team needs in `doc/integration.rst`.
 
@@ -252,11 +349,12 @@ port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the l
 | `model/` | bit-exact reference model, channel, case generator and the step-size study |
 | `tb/`, `tests/` | testbench, unit bench, four-state run; `tests/cases/` generated cases |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | floorplan, macro, pin, power-grid and scan scripts and the flow settings of each level; `flow/eco/` the ECO of revision 2 |
+| `flow/` | floorplan, macro, pin, power-grid, scan and spare-cell scripts and the flow settings of each level; `flow/eco/` the ECOs of revisions 2 and 3 |
 | `eco/` | revision 2: patches of the RTL, model and testbench, and its make rules |
 | `g11/` | grade G11: its testbench patch and make rules |
-| `designs/` | design descriptions of the partition, of revision 2 and of both G11 levels for the sign-off command |
-| `signoff/` | sign-off configurations (`eqc_aperture`, `eqc_top`, `eqc_top_e1`, `eqc_aperture_g11`, `eqc_top_g11`), locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
+| `e2/` | revision 3: patches of the RTL, model and testbench, the ECO's gate list, and its make rules |
+| `designs/` | design descriptions of the partition, of revision 2, of both G11 levels and of revision 3 for the sign-off command |
+| `signoff/` | sign-off configurations (`eqc_aperture`, `eqc_top`, `eqc_top_e1`, `eqc_aperture_g11`, `eqc_top_g11`, `eqc_aperture_g11s`, `eqc_top_g11s`, `eqc_top_g11s_e2`), locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
 | `doc/` | specification, interface, implementation, integration notes, pin order and port budgets, leg table, verification, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -267,13 +365,19 @@ The project needs the OpenROAD flow scripts (`$FLOW_HOME`) with the ASAP7 platfo
 sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 
     make ci          # the test command: sign-off lock, design, bench, coverage and mutants of
-                     # both levels, lock, design and bench of revision 2 and of G11's top, the
-                     # partition flow, equivalence, early sign-off of both levels and the floorplan
-                     # check; G11's partition to placement, its early run and its period check
+                     # both levels, lock, design and bench of revision 2, of G11's top and of
+                     # revision 3, the partition flow, equivalence, early sign-off of both levels
+                     # and the floorplan check; the g11s partition to placement with its spares,
+                     # the spare check and its failing case, its early run and its period check
     make signoff     # release 1.0 at both levels to GDS, the ECO of revision 2, both G11 levels,
-                     # the whole sign-off run of every configuration, and the project's checks on
-                     # every top layout; SIGNOFF_FLAGS=--release for the release runs
-    make handoff     # every hand-off view of both levels, of revision 2 and of G11 into build/handoff
+                     # both levels of the base with spares and revision 3's ECO, the whole sign-off
+                     # run of every configuration, and the project's checks on every top layout;
+                     # SIGNOFF_FLAGS=--release for the release runs
+    make handoff     # every hand-off view into build/handoff
+    make GRADE=g11s top-gds e2-gds   # the base with spare cells, and revision 3's ECO on its top
+    make GRADE=g11s signoff-scripts CHECK_VARIANT=e2   # the project's checks on revision 3
+    make e2-bench    # revision 3's testbench at 908 ps; e2-bench-cross-fails shows each bench
+                     # failing on the other revision's RTL
     make GRADE=g11 top-gds         # grade G11's layouts alone
     make GRADE=g11 signoff-scripts # the project's checks on the G11 layouts
     make g11-bench   # G11's testbench at 908 ps and 1 ns; g11-bench-unpatched-fails shows the need

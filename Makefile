@@ -380,7 +380,7 @@ CHECK_SPARES_STAGE ?= 3_place
 SPARE_CHECK = FLOW_HOME=$(FLOW_HOME) $(VIEWER) -no_init -no_splash -exit tests/check_spares.tcl
 SPARE_CHECK_PARTITION = CONFIG=$(APERTURE_CONFIG) EXTRA_LEFS='$(filter %fakeregfile_32x46.lef %fakeregfile_128x64.lef,$(CHECK_LEFS))'
 
-.PHONY: check-spares top-check-spares check-spares-fails signoff-spares
+.PHONY: check-spares top-check-spares check-spares-fails top-check-spares-fails signoff-spares
 check-spares: $(APERTURE)/place.done
 	DEF=$(APERTURE_RESULTS)/$(CHECK_SPARES_STAGE).def $(SPARE_CHECK_PARTITION) $(SPARE_CHECK)
 
@@ -394,6 +394,15 @@ signoff-spares:
 	DEF=$(CHECK_TOP).def CONFIG=flow/top/layout.mk EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef $(SPARE_CHECK) \
 	  | grep -v '^\[INFO' || failed=1; \
 	test $$failed -eq 0
+
+# the check must refuse a top whose clusters must stand within 2 um of the register bank, its port and the
+# slicer, where they stand 5 to 8 um off
+top-check-spares-fails: $(TOP)/place.done
+	sed -E 's/^export SPARE_NEAR_UM = 20$$/export SPARE_NEAR_UM = 2/' flow/top/layout.mk > $(TOP)/near_2um.mk
+	! cmp -s flow/top/layout.mk $(TOP)/near_2um.mk
+	! DEF=$(TOP_RESULTS)/3_place.def CONFIG=$(TOP)/near_2um.mk EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/eqc_aperture.lef \
+	  $(SPARE_CHECK) > $(TOP)/near_2um.log
+	grep -E '^near +FAIL +clusters within 2 um of .*; 3 units short' $(TOP)/near_2um.log
 
 # the check must refuse a partition with one spare gate left unfixed and one of its inputs untied, one spare
 # flip-flop moved off its clock onto a tie net and another cut out of its chain

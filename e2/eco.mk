@@ -4,7 +4,7 @@
 E2_RESULTS := build/top_g11s/results/asap7/eqc_top/e2
 E2_LOGS := build/top_g11s/logs/asap7/eqc_top/e2
 E2_BASE := build/top_g11s/results/asap7/eqc_top/g11s
-# the patch's nets keep to M2 to M4, below the top's straps and the legs' M5 to M7
+# the patch's nets keep to M2 to M4, the lowest metals that reach the spares' pins
 E2_FLOW_VARIABLES = FLOW_VARIANT=e2 VERILOG_FILES='$(E2_VERILOG)' ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M4
 
 .PHONY: e2-grade
@@ -141,6 +141,18 @@ spare-inventory-fails: e2-grade $(E2)/finish.done
 	! $(SPARE_INVENTORY) --run bad --partition-def $(E2)/no_oa21.def --output $(E2)/no_oa21.rst > $(E2)/no_oa21.log 2>&1
 	grep -E '^spare inventory: .*no_oa21.def: cluster spare_r2c3 holds no oa21' $(E2)/no_oa21.log
 	test ! -e $(E2)/no_oa21.rst
+
+# the splice must refuse a scratch DEF that lacks the wiring of one of the patch's nets
+.PHONY: e2-splice-fails
+e2-splice-fails: e2-grade $(E2)/route.done
+	awk '/^ *- eco_read0 / { hit = 1 } hit && /ROUTED/ { sub(/\+ ROUTED.*/, ""); skip = 1 } \
+	  skip { if (/;[ ]*$$/) { print ";"; skip = 0; hit = 0 }; next } { print }' $(E2_RESULTS)/5_eco_routed.def \
+	  > $(E2)/unrouted.def
+	! cmp -s $(E2_RESULTS)/5_eco_routed.def $(E2)/unrouted.def
+	! python3 flow/eco/splice_def.py --base $(E2_RESULTS)/5_eco_patched.def --routed $(E2)/unrouted.def \
+	  --nets $(E2_RESULTS)/eco_nets.txt --output $(E2)/unrouted_spliced.def > $(E2)/unrouted.log
+	grep -E "^splice: cannot run: 0 patch nets missing .*, 1 unrouted \['eco_read0'\]" $(E2)/unrouted.log
+	test ! -e $(E2)/unrouted_spliced.def
 
 # the patch check must refuse a gate list whose flag takes NAND3 where NOR3 is written
 .PHONY: e2-patch-fails

@@ -55,4 +55,4 @@ model = ["build/g11/src/rtl/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched into four chains after the first placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into four chains, the spare flip-flops with them, once global placement is done"

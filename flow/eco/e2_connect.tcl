@@ -259,7 +259,7 @@ foreach output [dict keys $patch_net] {
 close $log
 
 # Nets whose pins changed, routed in the scratch session. A released net that only gains pins keeps its
-# wiring there, and the router adds the branches to the new pins.
+# wiring there, though the router may still rewire it (run e2a).
 set file [open $results/eco_nets.txt w]
 set kept_file [open $results/eco_kept.txt w]
 foreach name [lsort [dict keys $touched]] {

@@ -12,27 +12,33 @@ export PROJECT_ROOT := $(CURDIR)
 NUM_CORES := 4
 
 # Speed grade: base for releases 1.0 and 1.1 at 1.0 GHz, g11 for grade G11 at 1.1 GHz, built from revision 2's
-# sources in build folders and a flow variant of its own, and g11s for G11's base with spare cells, whose top
-# carries revision 3 (change E2) as a metal-only ECO. CORE_PERIOD_PS reaches every reading of the constraints;
-# release 1.0's flow runs without it, at the constraints' default of 1000 ps.
+# sources in build folders and a flow variant of its own, g11s for G11's base with spare cells, and r3 for the
+# top of revision 3 with the register port's reset mend, at G11 on the partition of G11's base.
+# CORE_PERIOD_PS reaches every reading of the constraints; release 1.0's flow runs without it, at the
+# constraints' default of 1000 ps.
 GRADE ?= base
-ifeq ($(filter $(GRADE),base g11 g11s),)
-$(error GRADE must be base, g11 or g11s)
+ifeq ($(filter $(GRADE),base g11 g11s r3),)
+$(error GRADE must be base, g11, g11s or r3)
 endif
 CORE_PERIOD_PS_base := 1000
 CORE_PERIOD_PS_g11 := 908
 CORE_PERIOD_PS_g11s := 908
+CORE_PERIOD_PS_r3 := 908
 CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 GRADE_SUFFIX_g11 := _g11
 GRADE_SUFFIX_g11s := _g11s
+GRADE_SUFFIX_r3 := _r3
 GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
 GRADE_FLOW_VARIABLES_g11 = FLOW_VARIANT=g11 CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(G11_VERILOG)' \
   PARTITION_VIEWS=$(CURDIR)/$(APERTURE_RESULTS)
 GRADE_FLOW_VARIABLES_g11s = FLOW_VARIANT=g11s CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(G11_VERILOG)' \
   PARTITION_VIEWS=$(CURDIR)/$(APERTURE_RESULTS)
+GRADE_FLOW_VARIABLES_r3 = FLOW_VARIANT=r3 CORE_PERIOD_PS=$(CORE_PERIOD_PS) VERILOG_FILES='$(R3_VERILOG)' \
+  PARTITION_VIEWS=$(CURDIR)/$(APERTURE_RESULTS)
 GRADE_FLOW_VARIABLES = $(GRADE_FLOW_VARIABLES_$(GRADE))
 GRADE_SOURCES_g11 := g11-sources
 GRADE_SOURCES_g11s := g11-sources
+GRADE_SOURCES_r3 := r3-sources
 GRADE_SOURCES := $(GRADE_SOURCES_$(GRADE))
 
 include tools/tools.mk
@@ -58,14 +64,19 @@ TOOLS := tools/tools.mk tools/synth.tcl
 SYNTH_RTL_base = $(RTL)
 SYNTH_RTL_g11 = $(G11_RTL)
 SYNTH_RTL_g11s = $(G11_RTL)
+SYNTH_RTL_r3 = $(R3_RTL)
 SYNTH_RTL = $(SYNTH_RTL_$(GRADE))
 
-# partition
-APERTURE := build/aperture$(GRADE_SUFFIX)
-APERTURE_RESULTS := $(APERTURE)/results/asap7/eqc_aperture/$(GRADE)
-APERTURE_LOGS := $(APERTURE)/logs/asap7/eqc_aperture/$(GRADE)
+# partition, that of G11's base under revision 3's top
+PARTITION_GRADE_r3 := g11s
+PARTITION_GRADE := $(or $(PARTITION_GRADE_$(GRADE)),$(GRADE))
+APERTURE := build/aperture$(GRADE_SUFFIX_$(PARTITION_GRADE))
+APERTURE_RESULTS := $(APERTURE)/results/asap7/eqc_aperture/$(PARTITION_GRADE)
+APERTURE_LOGS := $(APERTURE)/logs/asap7/eqc_aperture/$(PARTITION_GRADE)
 APERTURE_CONFIG := flow/aperture/config.mk
-APERTURE_SIGNOFF := signoff/eqc_aperture$(GRADE_SUFFIX).toml
+APERTURE_SIGNOFF := signoff/eqc_aperture$(GRADE_SUFFIX_$(PARTITION_GRADE)).toml
+
+ifeq ($(PARTITION_GRADE),$(GRADE))
 
 $(APERTURE)/synth.stamp: $(GRADE_SOURCES) FORCE
 	$(call stamp,$@,$(SYNTH_RTL) constraints/eqc_aperture.sdc $(APERTURE_CONFIG) $(TOOLS))
@@ -185,6 +196,15 @@ $(APERTURE)/modes.done: $(APERTURE)/modes.stamp
 
 .PHONY: aperture-mode-sdc
 aperture-mode-sdc: $(APERTURE)/modes.done
+
+else
+# the partition's stages are made in its own grade
+$(APERTURE)/%.done: FORCE
+	$(MAKE) --no-print-directory GRADE=$(PARTITION_GRADE) $@
+
+.PHONY: aperture-mode-sdc
+aperture-mode-sdc: $(APERTURE)/modes.done
+endif
 
 # top
 TOP := build/top$(GRADE_SUFFIX)
@@ -495,10 +515,10 @@ g11-design: g11-sources
 	signoff run signoff/eqc_top_g11.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_g11.design
 	signoff run signoff/eqc_aperture_g11.toml -j $(NUM_CORES) --only lock --out build/signoff/eqc_aperture_g11.design
 
-# revision 3 from its patched copy, the bench at G11's period
-.PHONY: e2-design
-e2-design: e2-sources
-	signoff run signoff/eqc_top_g11s_e2.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_g11s_e2.design
+# revision 3 with the register port's mend from its patched copy, the bench at G11's period
+.PHONY: r3-design
+r3-design: r3-sources
+	signoff run signoff/eqc_top_r3.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/eqc_top_r3.design
 
 # unit runs of both 32-point transforms against the model's vectors; the run passes only on its
 # own last line
@@ -516,11 +536,11 @@ unit-fft32:
 # on NUM_CORES threads, so that the groups and the flow together stay within the machine's 15 cores. Each
 # group's log is shown when the flow's steps are done. The patched copies of the sources are written first,
 # because a group and the flow both read them and would otherwise write them at the same time.
-CI_SOURCES := g11-sources e2-sources
-CI_DESIGN_GROUPS := aperture-design,e1-design,g11-design top-design,e2-design
-CI_STEPS := check-tools unit-fft32 aperture-place aperture-equivalence aperture-early top-early check-floorplan \
-  check-floorplan-fails signoff-leg-changes-fails g11s-aperture-place g11s-check-spares g11s-check-spares-fails \
-  g11s-aperture-early g11s-check-period g11s-check-period-fails
+CI_SOURCES := g11-sources e2-sources r3-sources
+CI_DESIGN_GROUPS := aperture-design,e1-design,g11-design top-design,r3-design
+CI_STEPS := check-tools unit-fft32 port-reset-bench port-reset-bench-fails aperture-place aperture-equivalence \
+  aperture-early top-early check-floorplan check-floorplan-fails signoff-leg-changes-fails g11s-aperture-place \
+  g11s-check-spares g11s-check-spares-fails g11s-aperture-early g11s-check-period g11s-check-period-fails
 CI_LOGS := build/ci
 
 # the steps of G11's base with spare cells, each made at GRADE=g11s; its partition has G11's period
@@ -565,7 +585,8 @@ ci:
 
 .PHONY: clean FORCE
 clean:
-	rm -rf build/aperture build/top build/aperture_g11 build/top_g11 build/aperture_g11s build/top_g11s build/e2 \
+	rm -rf build/aperture build/top build/aperture_g11 build/top_g11 build/aperture_g11s build/top_g11s build/top_r3 \
+  build/e2 build/r3 build/port_bench \
 	  build/signoff build/checks build/handoff \
 	  build/pin_order build/unit build/ci
 FORCE:
@@ -581,14 +602,14 @@ CHECK_PARTITION = $(APERTURE_RESULTS)/$(CHECK_PARTITION_STAGE)
 # partition, at GRADE=base; g11, the default at GRADE=g11, for both levels of grade G11. e1 and g11 read
 # their patched copies of the sources.
 CHECK_VARIANT ?= $(GRADE)
-ifeq ($(filter $(CHECK_VARIANT),base e1 g11 g11s e2),)
-$(error CHECK_VARIANT must be base, e1, g11, g11s or e2)
+ifeq ($(filter $(CHECK_VARIANT),base e1 g11 g11s r3),)
+$(error CHECK_VARIANT must be base, e1, g11, g11s or r3)
 endif
 CHECK_GRADE_base := base
 CHECK_GRADE_e1 := base
 CHECK_GRADE_g11 := g11
 CHECK_GRADE_g11s := g11s
-CHECK_GRADE_e2 := g11s
+CHECK_GRADE_r3 := r3
 ifneq ($(CHECK_GRADE_$(CHECK_VARIANT)),$(GRADE))
 $(error CHECK_VARIANT=$(CHECK_VARIANT) checks a layout of GRADE=$(CHECK_GRADE_$(CHECK_VARIANT)), not of GRADE=$(GRADE))
 endif
@@ -596,26 +617,26 @@ CHECKS_base := build/checks
 CHECKS_e1 := build/checks/e1
 CHECKS_g11 := build/checks/g11
 CHECKS_g11s := build/checks/g11s
-CHECKS_e2 := build/checks/e2
+CHECKS_r3 := build/checks/r3
 CHECK_RESULTS_base = $(TOP_RESULTS)
 CHECK_RESULTS_e1 = $(E1_RESULTS)
 CHECK_RESULTS_g11 = $(TOP_RESULTS)
 CHECK_RESULTS_g11s = $(TOP_RESULTS)
-CHECK_RESULTS_e2 = $(E2_RESULTS)
+CHECK_RESULTS_r3 = $(TOP_RESULTS)
 CHECK_SOURCES_base := .
 CHECK_SOURCES_e1 = $(ECO_SRC)
 CHECK_SOURCES_g11 = $(G11_SRC)
 CHECK_SOURCES_g11s = $(G11_SRC)
-CHECK_SOURCES_e2 = $(E2_SRC)
+CHECK_SOURCES_r3 = $(R3_SRC)
 CHECK_RTL_base = $(RTL)
 CHECK_RTL_e1 = $(E1_RTL)
 CHECK_RTL_g11 = $(G11_RTL)
 CHECK_RTL_g11s = $(G11_RTL)
-CHECK_RTL_e2 = $(E2_RTL)
+CHECK_RTL_r3 = $(R3_RTL)
 CHECK_SOURCE_TARGET_e1 := eco-sources
 CHECK_SOURCE_TARGET_g11 := g11-sources
 CHECK_SOURCE_TARGET_g11s := g11-sources
-CHECK_SOURCE_TARGET_e2 := e2-sources
+CHECK_SOURCE_TARGET_r3 := r3-sources
 CHECKS = $(CHECKS_$(CHECK_VARIANT))
 CHECK_TOP = $(CHECK_RESULTS_$(CHECK_VARIANT))/$(CHECK_TOP_STAGE)
 CHECK_TOP_CHAINS = $(CHECK_RESULTS_$(CHECK_VARIANT))/scan_chains.txt
@@ -633,7 +654,7 @@ IDLE_POWER_PCT := 15
 
 # the grade's core period for the testbench, and the other grade's, which the checks must refuse
 CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
-OTHER_GRADE := $(if $(filter g11 g11s,$(GRADE)),base,g11)
+OTHER_GRADE := $(if $(filter g11 g11s r3,$(GRADE)),base,g11)
 OTHER_PERIOD_PS := $(CORE_PERIOD_PS_$(OTHER_GRADE))
 
 # final layouts of each grade, wherever the grade of this make
@@ -643,6 +664,8 @@ PARTITION_RESULTS_g11s := build/aperture_g11s/results/asap7/eqc_aperture/g11s
 TOP_RESULTS_base := build/top/results/asap7/eqc_top/base
 TOP_RESULTS_g11 := build/top_g11/results/asap7/eqc_top/g11
 TOP_RESULTS_g11s := build/top_g11s/results/asap7/eqc_top/g11s
+PARTITION_RESULTS_r3 := $(PARTITION_RESULTS_g11s)
+TOP_RESULTS_r3 := build/top_r3/results/asap7/eqc_top/r3
 
 flow_variable = $(shell $(call flow,$(1)) print-$(2) 2> /dev/null | sed -n 's/^$(2): //p')
 LIBERTY_slow = $(call flow_variable,aperture,SLOW_LIB_FILES)
@@ -685,7 +708,8 @@ LEG_TABLE_OUTPUT_g11 := doc/leg_table_g11.rst
 LEG_TABLE_REMAKE_g11 := --remake 'make GRADE=g11 signoff-leg-table'
 LEG_TABLE_OUTPUT_g11s := doc/leg_table_g11s.rst
 LEG_TABLE_REMAKE_g11s := --remake 'make GRADE=g11s signoff-leg-table'
-LEG_TABLE_OUTPUT_e2 = $(CHECKS)/leg_table.rst
+LEG_TABLE_OUTPUT_r3 := doc/leg_table_r3.rst
+LEG_TABLE_REMAKE_r3 := --remake 'make GRADE=r3 signoff-leg-table'
 
 .PHONY: signoff-leg-table
 signoff-leg-table:
@@ -693,20 +717,18 @@ signoff-leg-table:
 	$(LEG_TABLE) --top-def $(CHECK_TOP).def --output $(LEG_TABLE_OUTPUT_$(CHECK_VARIANT)) \
 	  $(LEG_TABLE_REMAKE_$(CHECK_VARIANT))
 
-# Changes E1 and E2 must leave every leg as released, E1 against release 1.0 and E2 against G11's base with
-# spare cells: the same stations, registers and routed wire on each layer, and the same flat slack within
-# LEG_SLACK_TOLERANCE_PS. An ECO extracts the top again, which can move a leg's slack a little without any
-# change to the leg.
+# Change E1 must leave every leg as released in release 1.0: the same stations, registers and routed wire on
+# each layer, and the same flat slack within LEG_SLACK_TOLERANCE_PS. An ECO extracts the top again, which can
+# move a leg's slack a little without any change to the leg.
 LEG_SLACK_TOLERANCE_PS := 1.0
 LEG_REFERENCE_e1 := doc/leg_table.rst
-LEG_REFERENCE_e2 := doc/leg_table_g11s.rst
 LEG_COMPARE = python3 signoff/scripts/leg_compare.py --reference $(or $(LEG_REFERENCE_$(CHECK_VARIANT)),doc/leg_table.rst) \
   --slack-tolerance-ps $(LEG_SLACK_TOLERANCE_PS)
 
 .PHONY: signoff-leg-changes
 signoff-leg-changes:
 	@test -n "$(LEG_REFERENCE_$(CHECK_VARIANT))" || \
-	  { echo "leg changes: cannot run: $(CHECK_VARIANT) has no reference, give CHECK_VARIANT=e1 or e2"; exit 1; }
+	  { echo "leg changes: cannot run: $(CHECK_VARIANT) has no reference, give CHECK_VARIANT=e1"; exit 1; }
 	$(LEG_COMPARE) --table $(CHECKS)/leg_table.rst --sources $(CHECK_TOP).def $(CHECK_TOP).v \
 	  $(CHECK_PARTITION).def $(CHECK_PARTITION).v $(CHECKS)/flat/func_slow/registers.tsv $(CHECKS)/flat/func_fast/registers.tsv
 
@@ -954,7 +976,7 @@ signoff-scan-shift-fails:
 # is given.
 .PHONY: signoff-xcheck
 signoff-xcheck: $(CHECK_SOURCE_TARGET)
-ifneq ($(filter g11 g11s e2,$(CHECK_VARIANT)),)
+ifneq ($(filter g11 g11s r3,$(CHECK_VARIANT)),)
 	mkdir -p $(CHECKS)
 	XCHECK_PLUSARGS=+period_ns=$(CORE_PERIOD_NS) FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SOURCES=$(CHECK_SOURCES) \
 	  tests/xcheck.sh | tee $(CHECKS)/xcheck.log
@@ -965,8 +987,8 @@ else
 endif
 
 # Every project check runs, and the last line counts them. Revision 2 also compares its legs with release
-# 1.0, grade G11 and its base with spare cells their pin tables, the base and revision 3 their spares, and
-# revision 3 its legs with the base's.
+# 1.0, grade G11, its base with spare cells and revision 3 their pin tables, the base and revision 3 their
+# spares, and revision 3 runs the register port's reset bench.
 SIGNOFF_SCRIPTS_base := signoff-flat-timing signoff-leg-table signoff-clock-skew signoff-partition-floorplan \
   signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift signoff-xcheck
 SIGNOFF_SCRIPTS_e1 := signoff-flat-timing signoff-leg-table signoff-leg-changes signoff-clock-skew \
@@ -976,7 +998,7 @@ SIGNOFF_SCRIPTS_g11 := signoff-flat-timing signoff-leg-table signoff-clock-skew 
   signoff-partition-floorplan signoff-threshold-mix signoff-idle-power signoff-chain-clocks signoff-scan-shift \
   signoff-xcheck
 SIGNOFF_SCRIPTS_g11s := $(SIGNOFF_SCRIPTS_g11) signoff-spares
-SIGNOFF_SCRIPTS_e2 := $(SIGNOFF_SCRIPTS_g11) signoff-leg-changes signoff-spares
+SIGNOFF_SCRIPTS_r3 := $(SIGNOFF_SCRIPTS_g11) signoff-spares signoff-port-reset
 
 .PHONY: signoff-scripts
 signoff-scripts:
@@ -992,13 +1014,13 @@ signoff-scripts:
 	test $$failed -eq 0
 
 # Sign-off of every level from the sources: release 1.0, change E1 on its routed top, both levels of grade
-# G11 and of its base with spare cells, and change E2 on that base's routed top, each grade built and signed
-# off by a make at its own GRADE. Each partition goes first, since its top's levels
-# check needs its passing run on the same GDS. Every run and every set of project checks goes ahead after a
+# G11 and of its base with spare cells, and revision 3's top with the register port's mend on that base's
+# partition, each grade built and signed off by a make at its own GRADE. Each partition goes first, since its
+# top's levels check needs its passing run on the same GDS. Every run and every set of project checks goes ahead after a
 # failure, and the last line counts them. SIGNOFF_FLAGS (--release for a release) is given to every run.
 SIGNOFF_LEVELS := eqc_aperture:8:base eqc_top:12:base eqc_top_e1:12:base eqc_aperture_g11:8:g11 eqc_top_g11:12:g11 \
-  eqc_aperture_g11s:8:g11s eqc_top_g11s:12:g11s eqc_top_g11s_e2:12:g11s
-SIGNOFF_CHECKS := base:base e1:base g11:g11 g11s:g11s e2:g11s
+  eqc_aperture_g11s:8:g11s eqc_top_g11s:12:g11s eqc_top_r3:12:r3
+SIGNOFF_CHECKS := base:base e1:base g11:g11 g11s:g11s r3:r3
 SIGNOFF_FLAGS ?=
 
 # Sign-off and hand-off are made at GRADE=base, whose folders are release 1.0's, and reach the other grades
@@ -1012,16 +1034,19 @@ grade-base:
 signoff-level:
 	signoff run signoff/$(SIGNOFF_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_LEVEL)
 
-.PHONY: g11-build g11s-build
+.PHONY: g11-build g11s-build r3-build
 g11-build:
 	$(MAKE) --no-print-directory GRADE=g11 aperture-gds aperture-views top-gds g11-sources
 
-# G11's base with spare cells at both levels, and revision 3's ECO on its top with the resynthesized RTL
 g11s-build:
-	$(MAKE) --no-print-directory GRADE=g11s aperture-gds aperture-views top-gds e2-sources e2-synth e2-gds
+	$(MAKE) --no-print-directory GRADE=g11s aperture-gds aperture-views top-gds
+
+# revision 3's top with the register port's mend, on the partition of G11's base
+r3-build:
+	$(MAKE) --no-print-directory GRADE=r3 top-gds r3-sources
 
 .PHONY: signoff
-signoff: grade-base aperture-gds aperture-views top-gds e1-finish e1-gds eco-sources g11-build g11s-build
+signoff: grade-base aperture-gds aperture-views top-gds e1-finish e1-gds eco-sources g11-build g11s-build r3-build
 	@passed=0; failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  set -- $${level//:/ }; \
@@ -1090,16 +1115,16 @@ e1-mode-sdc: $(TOP)/e1_modes.done
 
 # Every view of both levels, from the databases that sign-off reads, with revision 2 of the top (change E1)
 # beside release 1.0 under the name eqc_top_r2, both levels of grade G11 under names with _g11, both levels
-# of G11's base with spare cells under names with _g11s, revision 3 of its top (change E2) as eqc_top_r3, and
-# the spare inventory. HANDOFF_RUN names the run that made the layouts, HANDOFF_E1_RUN the run of the ECO,
-# HANDOFF_G11_RUN that of grade G11, HANDOFF_G11S_RUN that of the base with spare cells and HANDOFF_E2_RUN
-# that of revision 3's ECO.
+# of G11's base with spare cells under names with _g11s, revision 3's top with the register port's mend as
+# eqc_top_r3, and the spare inventory. HANDOFF_RUN names the run that made the layouts, HANDOFF_E1_RUN the
+# run of the ECO, HANDOFF_G11_RUN that of grade G11, HANDOFF_G11S_RUN that of the base with spare cells and
+# HANDOFF_R3_RUN that of revision 3's top.
 HANDOFF := build/handoff
 HANDOFF_RUN ?= unrecorded
 HANDOFF_E1_RUN ?= unrecorded
 HANDOFF_G11_RUN ?= unrecorded
 HANDOFF_G11S_RUN ?= unrecorded
-HANDOFF_E2_RUN ?= unrecorded
+HANDOFF_R3_RUN ?= unrecorded
 HANDOFF_E1_VIEWS := .lef _slow.lib _fast.lib _func.sdc _shift.sdc
 HANDOFF_G11_PARTITION := $(PARTITION_RESULTS_g11)
 HANDOFF_G11_TOP := $(TOP_RESULTS_g11)
@@ -1117,7 +1142,7 @@ HANDOFF_FILES := eqc_top.gds eqc_aperture.gds eqc_top.lef eqc_aperture.lef eqc_t
   $(addprefix eqc_top_r3,$(HANDOFF_LAYOUT) $(HANDOFF_G11_TOP_VIEWS)) eqc_spares.rst
 HANDOFF_G11S_PARTITION := $(PARTITION_RESULTS_g11s)
 HANDOFF_G11S_TOP := $(TOP_RESULTS_g11s)
-HANDOFF_E2_TOP := build/top_g11s/results/asap7/eqc_top/e2
+HANDOFF_R3_TOP := $(TOP_RESULTS_r3)
 HANDOFF_RULE := ============================== ============ ================================================================
 
 # the views of grade G11, each level's at the grade's period
@@ -1126,15 +1151,18 @@ g11-handoff-views:
 	$(MAKE) --no-print-directory GRADE=g11 aperture-gds aperture-views aperture-mode-sdc top-gds top-handoff-views \
 	  top-mode-sdc
 
-# the views of the base with spare cells at both levels and of revision 3's top
-.PHONY: g11s-handoff-views
+# the views of the base with spare cells at both levels, and of revision 3's top
+.PHONY: g11s-handoff-views r3-handoff-views
 g11s-handoff-views:
 	$(MAKE) --no-print-directory GRADE=g11s aperture-gds aperture-views aperture-mode-sdc top-gds top-handoff-views \
-	  top-mode-sdc e2-gds e2-handoff-views e2-mode-sdc
+	  top-mode-sdc
+
+r3-handoff-views:
+	$(MAKE) --no-print-directory GRADE=r3 top-gds top-handoff-views top-mode-sdc
 
 .PHONY: handoff handoff-manifest
 handoff: grade-base aperture-gds aperture-views top-gds top-handoff-views aperture-mode-sdc top-mode-sdc e1-finish \
-  e1-gds e1-handoff-views e1-mode-sdc g11-handoff-views g11s-handoff-views
+  e1-gds e1-handoff-views e1-mode-sdc g11-handoff-views g11s-handoff-views r3-handoff-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eqc_top.gds
@@ -1160,13 +1188,13 @@ handoff: grade-base aperture-gds aperture-views top-gds top-handoff-views apertu
 	for view in $(HANDOFF_LAYOUT); do \
 	  cp $(HANDOFF_G11S_PARTITION)/6_final$$view $(HANDOFF)/eqc_aperture_g11s$$view && \
 	  cp $(HANDOFF_G11S_TOP)/6_final$$view $(HANDOFF)/eqc_top_g11s$$view && \
-	  cp $(HANDOFF_E2_TOP)/6_final$$view $(HANDOFF)/eqc_top_r3$$view || exit 1; \
+	  cp $(HANDOFF_R3_TOP)/6_final$$view $(HANDOFF)/eqc_top_r3$$view || exit 1; \
 	done
 	for view in $(HANDOFF_G11_PARTITION_VIEWS); do \
 	  cp $(HANDOFF_G11S_PARTITION)/eqc_aperture$$view $(HANDOFF)/eqc_aperture_g11s$$view || exit 1; done
 	for view in $(HANDOFF_G11_TOP_VIEWS); do \
 	  cp $(HANDOFF_G11S_TOP)/eqc_top$$view $(HANDOFF)/eqc_top_g11s$$view && \
-	  cp $(HANDOFF_E2_TOP)/eqc_top$$view $(HANDOFF)/eqc_top_r3$$view || exit 1; \
+	  cp $(HANDOFF_R3_TOP)/eqc_top$$view $(HANDOFF)/eqc_top_r3$$view || exit 1; \
 	done
 	cp doc/spare_inventory.rst $(HANDOFF)/eqc_spares.rst
 	$(MAKE) --no-print-directory handoff-manifest
@@ -1184,8 +1212,8 @@ handoff-manifest:
 	  echo "Grade G11 (clk at $(CORE_PERIOD_PS_g11) ps, files eqc_aperture_g11 and eqc_top_g11): run $(HANDOFF_G11_RUN)," \
 	    "both levels from revision 2's sources"; \
 	  echo "G11's base with spare cells (files eqc_aperture_g11s and eqc_top_g11s): run $(HANDOFF_G11S_RUN)"; \
-	  echo "Revision 3 (change E2, files eqc_top_r3): run $(HANDOFF_E2_RUN), a metal-only ECO on the base's top;" \
-	    "spares listed in eqc_spares.rst"; \
+	  echo "Revision 3 with the register port's mend (files eqc_top_r3): run $(HANDOFF_R3_RUN), a layout of its own" \
+	    "on the base's partition; spares listed in eqc_spares.rst"; \
 	  echo; \
 	  echo "$(HANDOFF_RULE)"; \
 	  printf '%-30s %12s %s\n' file bytes sha256; \
@@ -1200,4 +1228,4 @@ include eco/e1.mk
 include g11/g11.mk
 -include e2/e2.mk
 -include e2/bench.mk
--include e2/eco.mk
+-include r3/r3.mk

@@ -1,5 +1,6 @@
 E2_BENCH := $(E2)/bench
-E2_DESIGN := designs/eqc_top_g11s_e2.json
+# the run list of revision 3's design file, on the copy without the register port's mend
+E2_DESIGN := designs/eqc_top_r3.json
 E2_BENCH_FILES = $(filter %_pkg.sv,$(E2_RTL)) $(filter-out %_pkg.sv,$(E2_RTL)) \
   $(E2_SRC)/tb/eqc_tb_pkg.sv $(E2_SRC)/tb/eqc_tb.sv
 E2_PERIOD_NS = $$(awk "BEGIN { print $(CORE_PERIOD_PS_g11s) / 1000 }")
@@ -11,7 +12,7 @@ e2-bench: $(E2)/src.done
 	rm -rf $(E2_BENCH)/*.log $(E2_BENCH)/runs.txt
 	mkdir -p $(E2_BENCH)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	  $(E2_DESIGN) > $(E2_BENCH)/runs.txt
+	  $(E2_DESIGN) | sed 's|$(R3_SRC)/|$(E2_SRC)/|g' > $(E2_BENCH)/runs.txt
 	grep -q 'train_ended' $(E2_BENCH)/runs.txt
 	runs=0; passed=0; \
 	while read -r plusargs; do \

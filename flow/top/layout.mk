@@ -20,9 +20,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placement_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/export_placement.tcl
 export PLACE_DENSITY = 0.65
 
-# G11's base with spare cells: 34 clusters on a grid over the spine and two more around each of the
-# register bank, its port and the slicer, their flip-flops on the ungated core clock (doc/implementation.rst)
-ifeq ($(FLOW_VARIANT),g11s)
+# G11's base with spare cells and revision 3's top: 34 clusters on a grid over the spine and two more around
+# each of the register bank, its port and the slicer, their flip-flops on the ungated core clock
+# (doc/implementation.rst)
+ifneq ($(filter g11s r3,$(FLOW_VARIANT)),)
 export SPARE_REGION = 2.16 109.08 451.872 144.18
 export SPARE_GRID = 17 2
 export SPARE_NEAR = u_regs. 2 u_reg_port. 2 u_slicer. 2
@@ -31,6 +32,11 @@ export SPARE_CLOCK_DRIVER = clk
 export SPARE_GATE_FLAVOUR = L
 export SPARE_FLOP_FLAVOUR = R
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/spare_placement.tcl
+endif
+
+# revision 3's port takes rst_n into u_core_state, a synchronizer of scan flip-flops
+ifeq ($(FLOW_VARIANT),r3)
+export SCAN_SYNC_FIRST = *_sync.stage1* u_core_state.stage1*
 endif
 
 # routing layers and their adjustments, which the placer reads too

@@ -3,15 +3,20 @@ array set mix {inv 2 nand2 1 nor2 1 nand3 1 nor3 1 ao21 1 oa21 1 buf 1 dff 2 tie
 
 set settings {}
 set file [open $::env(CONFIG)]
-set variant ""
+set variants {}
 foreach line [split [read $file] \n] {
   if {[regexp {^ifeq \(\$\(FLOW_VARIANT\),(\w+)\)} $line -> variant]} {
+    set variants [list $variant]
+    continue
+  }
+  if {[regexp {^ifneq \(\$\(filter ([\w ]+),\$\(FLOW_VARIANT\)\),\)} $line -> listed]} {
+    set variants $listed
     continue
   }
   if {[regexp {^endif} $line]} {
-    set variant ""
+    set variants {}
   }
-  if {$variant eq "g11s" && [regexp {^export\s+(SPARE_\w+)\s*=\s*(.*)$} $line -> name value]} {
+  if {"g11s" in $variants && [regexp {^export\s+(SPARE_\w+)\s*=\s*(.*)$} $line -> name value]} {
     dict set settings $name [string trim $value]
   }
 }

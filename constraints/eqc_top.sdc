@@ -91,8 +91,10 @@ set_output_delay {*}$port -max 350 [get_ports {scan_out[39]}]
 set_output_delay {*}$port -min 0 [get_ports {scan_out[39]}]
 
 # resets
-# rst_n and reg_rst_n are asynchronous and only reach reset synchronizers (or, in test mode, the flip-flops
-# directly): their delay is bounded by one core period and hold is not checked
+# rst_n and reg_rst_n are asynchronous. Each reaches its domain's reset synchronizer (or, in test mode, the
+# flip-flops directly), and rst_n also reaches the register port as data on reg_clk, through the synchronizer
+# u_core_state and into the acknowledge flip-flop alone (before release 1.4, through the asynchronous clear of
+# u_core_state). Their delay is bounded by one core period and hold is not checked.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # no hold check on an asynchronous reset, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
@@ -107,8 +109,8 @@ set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # no hold check across the asynchronous crossing, which the synchronizers and the handshake order
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# the acknowledge and the core-in-reset flag are synchronized into reg_clk, and the read data is held in
-# the core until the acknowledge has crossed: one core period bounds them
+# the completion is synchronized into reg_clk, and the read data is held in the core until the acknowledge
+# has crossed: one core period bounds them
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # no hold check across the asynchronous crossing, which the synchronizers and the handshake order
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -90,11 +90,21 @@ from = ["u_reg_port.read_data"]
 reason = "the read data is held in the core from the access on, and reg_rdata takes it only after the synchronized completion"
 
 # resets
+# In this release the register port's view of the core reset, u_core_state, is cleared by rst_n without a
+# reg_clk edge and feeds several of the port's flip-flops, so rst_n reaches reg_clk flip-flops that no entry
+# lists and the check fails there (signoff/pending). Revision 3's top in release 1.4 carries the mend.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
+from = ["rst_n"]
+to = ["u_core_reset.*"]
 modes = ["func"]
-reason = "asynchronous resets, each released through its domain's eqc_reset_sync"
+reason = "the core's asynchronous reset, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "the register port's asynchronous reset, released through u_port_reset"
 
 [[crossing]]
 scheme = "other"

@@ -166,11 +166,14 @@ Register port
 The port is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds them until it sees ``reg_ack`` high. It
 then lowers ``reg_req``, and the port lowers ``reg_ack``. ``reg_rdata`` is valid while
-``reg_ack`` is high after a read. A new request may start once ``reg_ack`` is low. The inputs
-are taken by ``reg_clk`` flip-flops at the east edge. In revision 1 no register has a field above
-bit 14, so ``reg_wdata[31:15]`` are ignored and have no load. From revision 2 on they are taken,
-for ``TRAIN_EXIT``. The core carries out the access between 2 and 5 cycles of ``clk`` after the
-``reg_clk`` edge that takes ``reg_req``.
+``reg_ack`` is high after a read. A new request may start once ``reg_ack`` is low. ``reg_clk``
+may stop, and may first start after power-up, while no request is in progress. The inputs are
+taken by ``reg_clk`` flip-flops at the east edge. In revision 1 no register has a field above bit
+14, so ``reg_wdata[31:15]`` are ignored and have no load. From revision 2 on they are taken, for
+``TRAIN_EXIT``. The core carries out the access at the second to fifth rising edge of ``clk``
+after the ``reg_clk`` edge that takes ``reg_req``. ``reg_ack`` rises at the fourth or fifth
+``reg_clk`` edge after the ``clk`` edge that carries out the access, and falls at the first
+``reg_clk`` edge after the one that takes ``reg_req`` low.
 
 Register map
 ~~~~~~~~~~~~
@@ -227,13 +230,16 @@ zero.
      - 4:0
      - 0
      - signed: N > 0 advances the generator by N extra symbols, N < 0 holds it for −N symbol
-       periods; reads as zero
+       periods, in which the reference is the next training symbol, which the generator gives
+       again after the hold; reads as zero
    * - 0x06
      - ``STATUS``
      - read
      - 7:0 ``ap_active``, 8 top data path active
      -
-     - live status
+     - live status. A read carried out at edge k returns bits 7:0 as ``ap_active`` was launched
+       at edge k − 2 and bit 8 as launched at edge k − 1. Bit 8 is launched high two edges after
+       any ``ap_active`` is launched high, and low 190 edges after the last one is launched low.
    * - 0x06
      - ``STATUS``
      - read, revision 3 only
@@ -245,7 +251,8 @@ zero.
      - read, write 1 to clear
      - 7:0
      - 0
-     - sticky ``ap_sat`` of each aperture
+     - sticky ``ap_sat`` of each aperture. A saturation of leg position i of block b sets its bit
+       at edge T\ :sub:`b` + 67 + i (:doc:`specification`, Blocks and time base).
    * - 0x08
      - ``STAT_WINDOW``
      - read, write
@@ -286,17 +293,20 @@ zero.
        disables it.
 
 Windows start at symbol 0 after reset and follow one another without a gap. A write of
-``STAT_WINDOW`` starts a new window with the next block.
+``STAT_WINDOW`` starts a new window with the next block. A window that ends on the block before
+closes as usual.
 
 Where accesses meet the data path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Every configuration write applies at a block boundary. A write that the core carries out
   after the top launches block b's frame, and at least 5 cycles before it launches block
-  b + 1's, applies from block b + 1: ``CTRL.ADAPT``, ``MU`` and ``AP_ENABLE`` to that block's
-  forward path, flags and updates, and ``CTRL.TRAIN``, ``TRAIN_SEED``, ``TRAIN_SLIP`` and
-  ``STAT_WINDOW`` from its first symbol, 16 (b + 1). The top's frame counter launches block b's
-  frame at edge 6 + 32 b, two broadcast stations ahead of the partition pins.
+  b + 1's, applies from block b + 1: ``CTRL.ADAPT`` and ``AP_ENABLE`` to that block's forward
+  path and slot flag, ``MU`` to the weight writes made during it, and ``CTRL.TRAIN``,
+  ``TRAIN_SEED``, ``TRAIN_SLIP`` and ``STAT_WINDOW`` from its first symbol, 16 (b + 1). An update
+  whose slot flag is set is made in full even if ``CTRL.ADAPT`` or ``AP_ENABLE`` is cleared before
+  it. The top's frame counter launches block b's frame at edge 6 + 32 b, two broadcast stations
+  ahead of the partition pins.
 * ``WEIGHT_INIT`` and the weight update: the initialization takes the whole next forward block,
   suppresses the update's writes in it and discards every pending slot, so after that block
   every weight is the centre tap whichever update was in flight. A command sent while the
@@ -352,6 +362,10 @@ comparison would pass with ``CTRL.TRAIN`` at 1.
      - 0 as written, and no clear is made
      - not set, keeps its value
    * - write of ``CTRL``, ``TRAIN`` = 1
+     - C + 7 or earlier
+     - 1 as written, then cleared at C + 8
+     - cleared at that edge, then set at C + 9
+   * - write of ``CTRL``, ``TRAIN`` = 1
      - C + 8
      - 1, the write stands
      - cleared at C + 8 and not set
@@ -368,7 +382,7 @@ comparison would pass with ``CTRL.TRAIN`` at 1.
      - 0
      - set at C + 9
    * - write of ``CTRL``, ``TRAIN`` = 1
-     - any other edge
+     - C + 10 or later
      - 1 as written
      - cleared at that edge
    * - read of ``STATUS``
@@ -436,14 +450,16 @@ clock edge at which that reset input is low.
 
 A register access and ``rst_n``:
 
-* asserted before the core has carried out the access, or before its completion has reached the
-  ``reg_clk`` side: the request is held, carried out once after the core leaves reset and then
-  acknowledged. A read returns the register's value after the reset.
+* asserted before the ``reg_clk`` edge that would raise ``reg_ack``, whether or not the core has
+  carried out the access: the request is held, carried out once after the core leaves reset, at
+  edge E4 (E2 with ``test_mode`` high), and then acknowledged. A read returns the register's value
+  after the reset. A fall within the setup window of that edge gives this outcome or the next.
 * asserted after ``reg_ack`` has risen: the handshake completes normally. A write that was
   acknowledged is undone by the reset along with every other register.
 * A read is never acknowledged with data that no read returned.
 
 A register access and ``reg_rst_n``: the handshake in progress is abandoned, ``reg_ack`` goes
 low and stays low during the reset. A write that the core had already carried out stays done,
-and one that had not reached the core is dropped. The first request after ``reg_rst_n`` ends is
-served normally.
+and one that had not reached the core is dropped. The port takes ``reg_req`` from the third
+``reg_clk`` edge after ``reg_rst_n`` rises (the first with ``test_mode`` high), so a request raised
+earlier is held until then and served once.

@@ -62,9 +62,14 @@ First review
      - A core reset during a read acknowledged cleared data; ``reg_rdata`` on ``clk`` could not
        meet its budget on ``reg_clk``.
      - serious
-     - Read data captured in ``reg_clk`` flip-flops before ``reg_ack``; a synchronized
-       core-in-reset flag holds ``reg_ack`` low; ``rst_n`` at least 48 cycles.
-     - ``+test=registers``: ``rst_n`` in each cycle of a read and of a write handshake
+     - Read data captured in ``reg_clk`` flip-flops before ``reg_ack``; the assertion of
+       ``rst_n`` reaches the acknowledge flip-flop alone, which then holds ``reg_ack`` low, and
+       its release reaches the port through the synchronizer ``u_core_state``; ``rst_n`` at least
+       48 cycles. Releases 1.0 to 1.3 took a flag cleared by ``rst_n`` without a ``reg_clk`` edge
+       into several of the port's flip-flops, which a fall near an edge can leave disagreeing.
+     - ``+test=registers``: ``rst_n`` in each cycle of a read and of a write handshake;
+       ``make port-reset-bench``: ``rst_n`` at each ``reg_clk`` edge of an access, with every
+       mix of the flip-flops that the fall reaches at that edge
    * - R7
      - Weight initialization and the update share the write ports, so bins were lost or came
        back as the old weight plus one step.
@@ -376,7 +381,10 @@ Spare cells and revision 3
 
 G11's base with spare cells and change E2 (the end-of-training flag, made as a metal-only ECO on
 that base's routed top) were reviewed against the requirements, the plan, the released interface,
-the flow's scan and clock scripts and revision 2's ECO records before any design work.
+the flow's scan and clock scripts and revision 2's ECO records before any design work. The ECO's
+targets and its sign-off configuration ``eqc_top_g11s_e2`` named below run at commit 1105489.
+From release 1.4, revision 3's top is a layout of its own (``eqc_top_r3``) and the ECO is not
+part of the build.
 
 .. list-table::
    :header-rows: 1

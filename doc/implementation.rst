@@ -1213,6 +1213,11 @@ and the register port's flip-flops then moved towards its pins, far from its two
 Revision 3 as a metal-only ECO
 ------------------------------
 
+This section describes release 1.3's layout of revision 3, which carries the register port's
+reset defect (:doc:`integration`, Register port and the core reset). Its stages run at commit
+1105489 and are not part of the build from release 1.4, in which revision 3's top is a layout of
+its own (Revision 3's top in release 1.4, below).
+
 Revision 3 (:doc:`specification`, Revision 3) is made on the routed top of run s1, in flow variant
 ``e2`` of that top (``build/top_g11s/results/asap7/eqc_top/e2``). The partition, the base's
 database and every script of the base stay as they are. The changes to the RTL, the model and the
@@ -1408,6 +1413,50 @@ the place of a gate that drives a register's D. The first whole sign-off run fai
 and the gate-level run of the flag, because the net taken for the inverted reset also read the
 register address and had matched on a single draw. That led to the second draw and the rule on
 the registers that a net reads.
+
+Revision 3's top in release 1.4
+-------------------------------
+
+Revision 3 with the register port's mend is built as a top of its own, from synthesis to GDS, on
+the routed partition of G11's base (``make GRADE=r3 top-gds``, flow variant ``r3`` in
+``build/top_r3``). Its sources are revision 3's copy with ``r3/rtl.patch`` applied
+(``build/r3/src``). The top's floorplan, pins, grid, stations, settings and spare clusters are
+those of G11's base, and the partition, its views and its layout are the base's, made by a make
+at ``GRADE=g11s``. No spare is used, and the top's 40 clusters are placed afresh.
+
+The mend changes two modules. ``u_core_state`` is a two-stage synchronizer of ``rst_n`` as data,
+reset by ``u_port_reset``, and gives the release. ``core_running`` is ``rst_n`` and that release.
+The handshake lowers the request once the completion has reached ``reg_clk`` and decides the
+acknowledge one edge later from ``core_running``, so the acknowledge flip-flop is the only
+``reg_clk`` flip-flop that the assertion of ``rst_n`` reaches, and every other flip-flop of the
+port follows its output. A refused acknowledge raises the request again once the completion
+synchronizer has cleared. The two flip-flops of ``u_core_state`` are scan flip-flops on chain 39,
+the second following the first (``SCAN_SYNC_FIRST`` in ``flow/top/layout.mk``), so the chain
+holds 82.
+
+.. list-table:: Revision 3's top (run m1) against G11's base (run s1)
+   :header-rows: 1
+
+   * - figure
+     - base, s1
+     - revision 3, m1
+   * - cells synthesized
+     - 46,474
+     - 46,388
+   * - setup / hold, sign-off
+     - +33.9 / +9.8 ps
+     - +29.5 / +9.3 ps
+   * - setup / hold, flat timing
+     - +26.3 / +9.5 ps
+     - +25.7 / +9.3 ps
+   * - skew across both levels (SS)
+     - 35.5 ps
+     - 39.2 ps
+   * - chains on ``clk`` / ``reg_clk``
+     - 1,356 to 1,357 / 80
+     - 1,356 to 1,357 / 82
+
+The legs keep three stations each (:doc:`leg_table_r3`), and the pins equal release 1.0's.
 
 Flow
 ----

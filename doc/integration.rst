@@ -120,6 +120,26 @@ The constraints bound both reset inputs to one core period (1 ns) with no hold c
 ``reg_rst_n`` clears ``reg_ack`` without a clock edge. What each reset does to a transfer in
 progress is given in :doc:`interface` under Resets.
 
+Register port and the core reset
+--------------------------------
+
+Releases 1.0 to 1.3 carry a defect of the register port: ``eqc_top`` and ``eqc_top_r2`` (releases
+1.0 and 1.1), ``eqc_top_g11`` (release 1.2), and ``eqc_top_g11s`` with release 1.3's
+``eqc_top_r3``. In these the port's view of the core reset is cleared by ``rst_n`` without a
+``reg_clk`` edge and feeds several of the port's flip-flops. A fall of ``rst_n`` within the
+setup window of the ``reg_clk`` edge that raises ``reg_ack`` can leave them disagreeing. The port
+can then acknowledge with its request still high, so that after the reset the core carries out
+whatever access the master has put on the port meanwhile and no further request is answered
+until ``reg_rst_n``, or it can wait for ever with its request low. A chip that takes one of these
+releases must not let ``rst_n`` fall while a register access is in progress, or must follow every
+such fall with ``reg_rst_n``. With these layouts the sign-off command's crossing check fails on
+``rst_n`` into ``reg_clk``, which ``signoff/pending`` lists for each.
+
+Release 1.4's ``eqc_top_r3`` carries the mend. ``rst_n`` reaches the port as data, through the
+synchronizer ``u_core_state`` for its release and into the acknowledge flip-flop alone for its
+assertion, and every outcome of :doc:`interface` (Resets) holds at any phase of the fall. The
+partitions are not affected.
+
 Scan
 ----
 
@@ -308,12 +328,13 @@ those of revision 2, listed under Revision 2 above.
 Spare cells and revision 3
 --------------------------
 
-G11's base with spare cells is grade G11 with spare clusters at both levels, and revision 3 is that
-base's top with the end-of-training flag made in the metal layers alone (:doc:`specification`,
-Spare cells and Revision 3). Both keep G11's period, outline, pins, floorplan, clocks, port
-budgets and reset lengths, listed under Speed grade G11 above. Release 1.2's G11 has no spare
-cells, so a chip that may need a later fix in the metal layers alone, or that takes revision 3,
-must be built with the base's views.
+G11's base with spare cells is grade G11 with spare clusters at both levels, and revision 3 adds
+the end-of-training flag (:doc:`specification`, Spare cells and Revision 3). From release 1.4,
+revision 3's top is a layout of its own on the base's partition, with the register port's mend and
+spare clusters of its own. Both keep G11's period, outline, pins, floorplan, clocks, port budgets
+and reset lengths, listed under Speed grade G11 above. Release 1.2's G11 has no spare cells, so a
+chip that may need a later fix in the metal layers alone, or that takes revision 3, must be built
+with the base's partition views.
 
 .. list-table:: Views of the base and of revision 3
    :header-rows: 1
@@ -333,7 +354,7 @@ must be built with the base's views.
 
 The views are of the same kinds as G11's and stand beside them in ``build/handoff/``, with
 ``eqc_spares.rst``, a copy of :doc:`spare_inventory`. The manifest names the runs of the base
-(``HANDOFF_G11S_RUN``) and of revision 3 (``HANDOFF_E2_RUN``). Every view names the cells
+(``HANDOFF_G11S_RUN``) and of revision 3 (``HANDOFF_R3_RUN``). Every view names the cells
 ``eqc_top`` and ``eqc_aperture``, so a chip takes one set whole. The spares make the base's
 netlists differ from G11's, so no view of the base may be combined with one of release 1.2's G11.
 
@@ -349,12 +370,12 @@ For the chip, the base differs from G11 in the following:
   new cells.
 
 Revision 3 changes the register map alone: ``STATUS`` bit 9 reads ``TRAIN_ENDED`` and ``ID`` reads
-0x45514303 (:doc:`interface`, Register map). Its ports, pins, pin order, outline, cell places,
-chains and clock tree are the base's, and in run e2a its legs equal those of
-:doc:`leg_table_g11s`. Its masks differ from the base's only in the metal and via layers up to M5
-and V4 (:doc:`implementation`, Revision 3 as a metal-only ECO). The 11 spares that it uses are all at the top and are marked in
-:doc:`spare_inventory`, so 429 of the top's 440 spare gates and flip-flops, and every spare of the
-partitions, remain for a later change.
+0x45514303 (:doc:`interface`, Register map). Release 1.4's top keeps the base's ports, pins, pin
+order and outline, and its legs keep three stations each (:doc:`leg_table_r3`). Its cells, chains
+and clock tree are its own: chain 39 on ``reg_clk`` holds 82 flip-flops, the synchronizer
+``u_core_state`` among them. It uses no spare, so every spare of the partitions and of its top,
+listed in :doc:`spare_inventory`, remains for a later change. Release 1.3's ``eqc_top_r3`` was
+made in the base's metal layers and carries the defect above.
 
 Estimates and checks not run
 ----------------------------

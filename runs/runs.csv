@@ -90,3 +90,6 @@ e2a,2026-12-26,eqc_top_g11s_e2,first whole run (fail: equiv read_data[9] and gat
 e2a,2026-12-26,eqc_top_g11s_e2,sign-off (pass; whole run with --record; 11 spares; 27 nets rerouted; 0 cells added removed moved resized),33.9,0,9.8,0,0,8206
 c6,2026-12-26,all eight configurations,release 1.3: clean build of da93f4a; --release passes for all eight; checks 9 of 9 9 of 10 10 of 10 11 of 11 12 of 12,33.9,0,9.8,0,0,
 ci,2026-12-26,all,make ci in a fresh clone of da93f4a with an empty HOME (22 of 22; 13.4 min),,,,,,
+m1,2026-12-27,eqc_aperture_g11s,sign-off (pass; whole run; partition of G11's base built again; figures equal to s1),41.7,0,8.9,0,0,
+m1,2026-12-27,eqc_top_r3,sign-off (pass; whole run with --record; revision 3's top with the register port's reset mend; checks 12 of 12),29.5,0,9.3,0,0,8193
+m1,2026-12-27,eqc_top eqc_top_e1 eqc_top_g11 eqc_top_g11s,crossings only (open; rst_n into u_core_state unlisted; rows in signoff/pending),,,,,,

@@ -140,3 +140,21 @@ eqc_top_g11s_e2,setup_slack_ns,0.033893
 eqc_top_g11s_e2,synth_cells,46994
 eqc_top_g11s_e2,timed_endpoints,39349
 eqc_top_g11s_e2,wire_length_um,310882
+eqc_top_r3,bench_cycles_per_symbol,2
+eqc_top_r3,bench_idle_end_ns,7330.74
+eqc_top_r3,bench_idle_start_ns,3445.41
+eqc_top_r3,bench_steady_end_ns,12378.3
+eqc_top_r3,bench_steady_start_ns,641.502
+eqc_top_r3,cell_area_um2,8192.69
+eqc_top_r3,core_area_um2,113408
+eqc_top_r3,die_area_um2,114988
+eqc_top_r3,excepted_endpoints,1813
+eqc_top_r3,exceptions,11
+eqc_top_r3,hold_slack_ns,0.009302
+eqc_top_r3,max_delays_ns,0.908
+eqc_top_r3,period_ns,0.908
+eqc_top_r3,power_mw,439.2
+eqc_top_r3,setup_slack_ns,0.029472
+eqc_top_r3,synth_cells,46380
+eqc_top_r3,timed_endpoints,39354
+eqc_top_r3,wire_length_um,318737

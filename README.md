@@ -21,12 +21,92 @@ revision 2, which ends training on its own (change E1) and is made as an ECO on 
 release 1.0. Release 1.2 adds speed grade G11: revision 2 at 1.1 GHz, both levels built again in
 release 1.0's outline, pins and port budgets. Release 1.3 adds G11's base with spare cells at both
 levels, and revision 3 (change E2, an end-of-training flag) made on its routed top in the metal
-layers alone.
+layers alone. Release 1.4 is revision 3 with a mend of the register port's handling of the core
+reset, a top of its own on the base's partition. Releases 1.0 to 1.3 carry that defect.
+
+## Release 1.4
+
+**Release 1.4 is revision 3 with the register port's reset mend, built from the sources of commit
+1075dfe.** Releases 1.0 to 1.3 carry a defect of the register port. Its view of the core reset was
+cleared by `rst_n` without a `reg_clk` edge and fed several of its flip-flops, so a fall of `rst_n`
+inside the setup window of the edge that raises `reg_ack` could leave them disagreeing. The port
+could then acknowledge with its request still high, so that after the reset the core carried out
+the access that the master had put on the port next and no further request was answered, or wait
+for ever with its request low (`doc/integration.rst`, Register port and the core reset). In
+release 1.4 `rst_n` reaches the port as data: its release through the two-stage synchronizer
+`u_core_state`, and its assertion into the acknowledge flip-flop alone, whose output every other
+flip-flop of the port follows one edge later (`r3/rtl.patch`; `doc/specification.rst`, Resets).
+`reg_ack` rises at the same edges as before and at no `reg_clk` edge of the reset, and the locked
+testbench passes unchanged.
+
+Revision 3's top is now a layout of its own, from synthesis to GDS (`make GRADE=r3 top-gds`,
+configuration `eqc_top_r3`), on the partition of G11's base and with that base's floorplan, pins,
+settings and spare clusters. Release 1.3's metal-only ECO has left the build and CI: its make rules,
+gate list and scripts stay in the tree (`e2/eco.mk`, `e2/patch.txt`, `flow/eco/e2_*`) and run at
+commit 1105489, with the sign-off configuration `eqc_top_g11s_e2` of that commit. Releases 1.0 to
+1.3 keep their sources and build as before.
+
+![routed revision 3 top](doc/images/top_routed_r3.png)
+
+Revision 3's routed top of release 1.4 (run m1, `make GRADE=r3 top-routed-picture`), on the
+partitions of G11's base.
+
+`tests/reg_port_reset_tb.sv` runs two copies of the top with `rst_n` falling 5 ps after and 5 ps
+before each `reg_clk` edge of an access, puts every mix of the flip-flops that differ into the
+first, and requires one acknowledge with the right data, no unrequested access and the next
+request served (`doc/verification.rst`, Register port and the core reset). It fails 16 of 48
+scenarios without the mend (`make port-reset-bench-fails`) and passes 38 of 38 with it (`make
+port-reset-bench`). The crossing check now sees the assertion: every top configuration's reset
+scheme covers `u_core_reset` and `u_port_reset` alone, and `eqc_top_r3` lists `rst_n` into
+`u_core_state` as a synchroniser and into the acknowledge flip-flop as an entry of its own. On G11's
+base that configuration fails (`make r3-crossings-unmended-fails`), and on the layouts of releases
+1.0 to 1.3 each configuration's crossing check fails on `rst_n` into `u_core_state`, a row of
+`signoff/pending` for each.
+
+Run m1 (`runs/m1.rst`) built the partition of G11's base and revision 3's top from commit 1075dfe,
+and `eqc_aperture_g11s` and `eqc_top_r3` gave SIGNOFF PASS in whole runs, the top with `--record`.
+The project's checks passed 12 of 12 on revision 3's layout.
+
+- **Closed:** every target of the specification on revision 3's top at 908 ps and every locked
+  limit of `eqc_top_g11`, which `eqc_top_r3` includes unchanged; the crossing check with the
+  assertion in view; the port bench and its failing case; the project's checks (12 of 12).
+- **Open:** the crossing rows of releases 1.0 to 1.3 (`eqc_top`, `eqc_top_e1`, `eqc_top_g11`,
+  `eqc_top_g11s` in `signoff/pending`), whose layouts are frozen with the defect, so their whole
+  runs give SIGNOFF OPEN and their release runs fail; and `e1-leg-changes`, unchanged since release
+  1.1. Release 1.3's ECO layout was not run again.
+- **Checked in part:** the crossing check lists the acknowledge flip-flop's capture of `rst_n` and
+  would list any other flip-flop that the assertion reaches, but it verifies no single-stage
+  capture (its synchroniser scheme needs two stages), so that entry stands on its reason and on
+  the port bench. The bench models a fall in a setup window as either value on each flip-flop,
+  not as a value unknown into the next edge, at one `reg_clk` ratio and phase. Release runs
+  (`--release`) of release 1.4 were not made. DRC is sampled and one seed was run.
+
+| target | specification | base with spares | run | revision 3, release 1.4 | run |
+|---|---|---|---|---|---|
+| core clock | G11 at most 909 ps | 908 ps | s1, c6 | 908 ps | m1 |
+| sign-off, whole run | SIGNOFF PASS | both levels | s1, c6 | both levels | m1 |
+| partition, setup (SS) / hold (FF) | 30 ps and 8 ps uncertainty, 5% OCV | +41.7 / +8.9 ps | s1, c6 | +41.7 / +8.9 ps (the base's) | m1 |
+| top, setup (SS) / hold (FF) | as above | +33.9 / +9.8 ps | s1, c6 | +29.5 / +9.3 ps | m1 |
+| flat timing, setup (SS) / hold (FF) | no negative slack | +26.3 / +9.5 ps | s1, c6 | +25.7 / +9.3 ps | m1 |
+| skew across both levels (SS) | 100 ps at most | 35.5 ps | s1, c6 | 39.2 ps | m1 |
+| partition utilization | 54% within 2 | 55.8% | s1, c6 | 55.8% | m1 |
+| die area, partition / top | 11,030 / 115,000 um² | 11,025.6 / 114,988 um² | s1, c6 | 11,025.6 / 114,988 um² | m1 |
+| SLVT share, partition / top | 32% at most | 12.7% / 8.8% | s1, c6 | 12.7% / 7.5% | m1 |
+| idle standard-cell power | 15% of full load at most | 2.8% | s1, c6 | 2.7% | m1 |
+| static IR drop, top | 2.25% | 1.42% | s1, c6 | 1.42% | m1 |
+| legs | equal, at most three stations | three on every leg | s1, c6 | three on every leg | m1 |
+| pin table | release 1.0's | equal at both levels | s1, c6 | equal at both levels | m1 |
+| scan | every chain shifts on its clock | 40 chains | s1, c6 | 40 chains, 82 on `reg_clk` | m1 |
+| spares | clusters fixed, tied, clocked, on chains | 24 a partition, 40 at the top | s1, c6 | the same, none used | m1 |
+| mutants, top (all / control) | 85% of 30, 70% of 20 | 26 / 15 | s1, c6 | 26 / 15 | m1 |
+| coverage, top (lines / branches) | 90% | 99.3% / 98.5% | s1, c6 | 99.3% / 98.5% | m1 |
+| power on the workload, top | | 438.9 mW | s1, c6 | 439.2 mW | m1 |
 
 ## Release 1.3
 
 **Release 1.3 adds G11's base with spare cells and revision 3, built from the sources of commit
-da93f4a.** The base (`make GRADE=g11s`) is grade G11 again at 908 ps, with release 1.0's floorplan,
+da93f4a.** Both carry the register port's reset defect (Release 1.4), and revision 3's ECO runs at
+commit 1105489. The base (`make GRADE=g11s`) is grade G11 again at 908 ps, with release 1.0's floorplan,
 pins and grid and G11's settings, and with clusters of spare cells at both levels: 24 in each
 partition and 40 at the top, each of two inverters, NAND2, NOR2, NAND3, NOR3, AO21, OA21, a
 buffer, two scan flip-flops and two tie cells (`doc/specification.rst`, Spare cells). The gates
@@ -267,6 +347,16 @@ recipe that runs the same commands (`runs/c3.rst`).
 
 ## Status
 
+**Releases 1.0 to 1.3 carry the register port's reset defect.** With the reset crossing declared
+as release 1.4 has it, the crossing check fails on the top layouts of releases 1.0 to 1.3, and
+`signoff/pending` lists each (`eqc_top`, `eqc_top_e1`, `eqc_top_g11`, `eqc_top_g11s`), so their
+whole runs give SIGNOFF OPEN and their release runs fail. The passes below were given under the
+earlier declaration. The layouts are frozen, and release 1.4's `eqc_top_r3` carries the mend.
+
+**Release 1.4: revision 3's top signed off.** `eqc_aperture_g11s` and `eqc_top_r3` give SIGNOFF
+PASS in their whole runs (run m1), the top with `--record`, and the project's checks pass 12 of 12
+on revision 3's layout. The layout is built from commit 1075dfe.
+
 **Release 1.0: signed off at both levels.** The partition `eqc_aperture` gives SIGNOFF PASS in a
 whole run of the sign-off command (run r20), and the top `eqc_top` in its whole run on the layout
 with the partition merged in (run t11), both in modes `func` and `shift` at every corner, with
@@ -286,10 +376,11 @@ of commit 054ac21 with an empty HOME, in 11.2 minutes.
 in their release runs (run c5) at 908 ps, and the project's checks pass 10 of 10 on the G11
 layouts. The layouts are built from commit b692bff.
 
-**G11's base with spare cells and revision 3: signed off.** `eqc_aperture_g11s` and `eqc_top_g11s`
-give SIGNOFF PASS in their whole runs with `--record` (run s1), and `eqc_top_g11s_e2` on the ECO's
-layout (run e2a), with its frozen table and goals. The project's checks pass 11 of 11 on the base
-and 12 of 12 on revision 3. Run c6 gave every release run SIGNOFF PASS from commit da93f4a.
+**G11's base with spare cells and revision 3 of release 1.3: signed off.** `eqc_aperture_g11s` and
+`eqc_top_g11s` give SIGNOFF PASS in their whole runs with `--record` (run s1), and `eqc_top_g11s_e2`
+on the ECO's layout (run e2a), with its frozen table and goals. The project's checks pass 11 of 11
+on the base and 12 of 12 on revision 3. Run c6 gave every release run SIGNOFF PASS from commit
+da93f4a. The ECO and its configuration run at commit 1105489.
 
 **RTL freeze** is declared at commit fc25d13, the last change to `rtl/`, which is now under the
 lock. Revision 2's RTL changes are patches in `eco/`. The outline
@@ -335,8 +426,9 @@ them as `eqc_top_r2.*` (GDS, LEF, Liberty at both corners, netlist, SPEF and the
 each mode); both revisions name the cell `eqc_top`, so a chip takes one or the other. Grade G11's
 views of both levels are `eqc_aperture_g11.*` and `eqc_top_g11.*`, with their own pin-order page
 and budgets (`doc/pin_order_g11.rst`, `doc/port_budgets_g11.toml`). The views of G11's base with
-spare cells are `eqc_aperture_g11s.*` and `eqc_top_g11s.*`, revision 3's top is `eqc_top_r3.*`,
-and `eqc_spares.rst` is the spare inventory (`doc/integration.rst`, Spare cells and revision 3).
+spare cells are `eqc_aperture_g11s.*` and `eqc_top_g11s.*`, revision 3's top of release 1.4 is
+`eqc_top_r3.*`, and `eqc_spares.rst` is the spare inventory of the delivered layouts
+(`doc/integration.rst`, Spare cells and revision 3).
 Nothing of it is committed. The pins and
 port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the legs in
 `doc/leg_table.rst` and the rest of what the chip team needs in `doc/integration.rst`.
@@ -347,14 +439,15 @@ port budgets of both levels are in `doc/pin_order.rst` (`make pin-order`), the l
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` simulation models of the macros and the clock-gate cell |
 | `model/` | bit-exact reference model, channel, case generator and the step-size study |
-| `tb/`, `tests/` | testbench, unit bench, four-state run; `tests/cases/` generated cases |
+| `tb/`, `tests/` | testbench, unit bench, four-state run, the register port's reset bench; `tests/cases/` generated cases |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | floorplan, macro, pin, power-grid, scan and spare-cell scripts and the flow settings of each level; `flow/eco/` the ECOs of revisions 2 and 3 |
 | `eco/` | revision 2: patches of the RTL, model and testbench, and its make rules |
 | `g11/` | grade G11: its testbench patch and make rules |
-| `e2/` | revision 3: patches of the RTL, model and testbench, the ECO's gate list, and its make rules |
+| `e2/` | revision 3: patches of the RTL, model and testbench and their make rules; release 1.3's ECO (gate list and `eco.mk`, outside the build, run at commit 1105489) |
+| `r3/` | release 1.4: the register port's reset mend as a patch on revision 3's sources, the port bench's and spare inventory's make rules |
 | `designs/` | design descriptions of the partition, of revision 2, of both G11 levels and of revision 3 for the sign-off command |
-| `signoff/` | sign-off configurations (`eqc_aperture`, `eqc_top`, `eqc_top_e1`, `eqc_aperture_g11`, `eqc_top_g11`, `eqc_aperture_g11s`, `eqc_top_g11s`, `eqc_top_g11s_e2`), locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
+| `signoff/` | sign-off configurations (`eqc_aperture`, `eqc_top`, `eqc_top_e1`, `eqc_aperture_g11`, `eqc_top_g11`, `eqc_aperture_g11s`, `eqc_top_g11s`, `eqc_top_r3`), locked limits, the pending list and the project's own checks (`signoff/scripts/`) |
 | `doc/` | specification, interface, implementation, integration notes, pin order and port budgets, leg table, verification, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -366,18 +459,24 @@ sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 
     make ci          # the test command: sign-off lock, design, bench, coverage and mutants of
                      # both levels, lock, design and bench of revision 2, of G11's top and of
-                     # revision 3, the partition flow, equivalence, early sign-off of both levels
-                     # and the floorplan check; the g11s partition to placement with its spares,
-                     # the spare check and its failing case, its early run and its period check
+                     # revision 3, the port reset bench and its failing case, the partition flow,
+                     # equivalence, early sign-off of both levels and the floorplan check; the g11s
+                     # partition to placement with its spares, the spare check and its failing
+                     # case, its early run and its period check
     make signoff     # release 1.0 at both levels to GDS, the ECO of revision 2, both G11 levels,
-                     # both levels of the base with spares and revision 3's ECO, the whole sign-off
+                     # both levels of the base with spares and revision 3's top, the whole sign-off
                      # run of every configuration, and the project's checks on every top layout;
                      # SIGNOFF_FLAGS=--release for the release runs
     make handoff     # every hand-off view into build/handoff
-    make GRADE=g11s top-gds e2-gds   # the base with spare cells, and revision 3's ECO on its top
-    make GRADE=g11s signoff-scripts CHECK_VARIANT=e2   # the project's checks on revision 3
-    make e2-bench    # revision 3's testbench at 908 ps; e2-bench-cross-fails shows each bench
-                     # failing on the other revision's RTL
+    make GRADE=r3 top-gds          # revision 3's top of release 1.4, on the base's partition
+    make GRADE=r3 signoff-scripts  # the project's checks on revision 3's layout
+    make port-reset-bench          # the register port's reset bench; port-reset-bench-fails runs
+                                   # it without the mend, r3-crossings-unmended-fails the crossing
+                                   # check of eqc_top_r3 on the base's layout
+    make spare-inventory SPARE_INVENTORY_RUN=m1   # doc/spare_inventory.rst from the final DEFs
+    make GRADE=g11s top-gds        # the base with spare cells
+    make e2-bench    # revision 3's testbench at 908 ps without the mend; e2-bench-cross-fails
+                     # shows each bench failing on the other revision's RTL
     make GRADE=g11 top-gds         # grade G11's layouts alone
     make GRADE=g11 signoff-scripts # the project's checks on the G11 layouts
     make g11-bench   # G11's testbench at 908 ps and 1 ns; g11-bench-unpatched-fails shows the need

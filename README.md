@@ -72,8 +72,9 @@ The project's checks passed 12 of 12 on revision 3's layout.
   assertion in view; the port bench and its failing case; the project's checks (12 of 12).
 - **Open:** the crossing rows of releases 1.0 to 1.3 (`eqc_top`, `eqc_top_e1`, `eqc_top_g11`,
   `eqc_top_g11s` in `signoff/pending`), whose layouts are frozen with the defect, so their whole
-  runs give SIGNOFF OPEN and their release runs fail; and `e1-leg-changes`, unchanged since release
-  1.1. Release 1.3's ECO layout was not run again.
+  runs can give no better than SIGNOFF OPEN and their release runs fail (only their crossing
+  checks were run here); and `e1-leg-changes`, unchanged since release 1.1. Release 1.3's ECO
+  layout was not run again.
 - **Checked in part:** the crossing check lists the acknowledge flip-flop's capture of `rst_n` and
   would list any other flip-flop that the assertion reaches, but it verifies no single-stage
   capture (its synchroniser scheme needs two stages), so that entry stands on its reason and on
@@ -350,8 +351,9 @@ recipe that runs the same commands (`runs/c3.rst`).
 **Releases 1.0 to 1.3 carry the register port's reset defect.** With the reset crossing declared
 as release 1.4 has it, the crossing check fails on the top layouts of releases 1.0 to 1.3, and
 `signoff/pending` lists each (`eqc_top`, `eqc_top_e1`, `eqc_top_g11`, `eqc_top_g11s`), so their
-whole runs give SIGNOFF OPEN and their release runs fail. The passes below were given under the
-earlier declaration. The layouts are frozen, and release 1.4's `eqc_top_r3` carries the mend.
+whole runs can give no better than SIGNOFF OPEN and their release runs fail. Only their crossing
+checks were run with the new declaration (run m1). The passes below were given under the earlier
+declaration. The layouts are frozen, and release 1.4's `eqc_top_r3` carries the mend.
 
 **Release 1.4: revision 3's top signed off.** `eqc_aperture_g11s` and `eqc_top_r3` give SIGNOFF
 PASS in their whole runs (run m1), the top with `--record`, and the project's checks pass 12 of 12

@@ -76,6 +76,17 @@ APERTURE_LOGS := $(APERTURE)/logs/asap7/eqc_aperture/$(PARTITION_GRADE)
 APERTURE_CONFIG := flow/aperture/config.mk
 APERTURE_SIGNOFF := signoff/eqc_aperture$(GRADE_SUFFIX_$(PARTITION_GRADE)).toml
 
+# constraints of each mode as the timer holds them on the final layout, with the port budgets on the routed tree;
+# level $(1), constraints $(2), other flow variables $(3)
+HANDOFF_MODES := func shift
+
+define mode_constraints
+for mode in $(HANDOFF_MODES); do \
+  SIGNOFF_MODE=$$mode $(call flow,$(1)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
+    RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/$(2) || exit 1; \
+done
+endef
+
 ifeq ($(PARTITION_GRADE),$(GRADE))
 
 $(APERTURE)/synth.stamp: $(GRADE_SOURCES) FORCE
@@ -174,17 +185,6 @@ aperture-route: $(APERTURE)/route.done
 aperture-finish: $(APERTURE)/finish.done
 aperture-gds: $(APERTURE)/gds.done
 aperture-views: $(APERTURE)/views.done
-
-# constraints of each mode as the timer holds them on the final layout, with the port budgets on the routed tree;
-# level $(1), constraints $(2), other flow variables $(3)
-HANDOFF_MODES := func shift
-
-define mode_constraints
-for mode in $(HANDOFF_MODES); do \
-  SIGNOFF_MODE=$$mode $(call flow,$(1)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_constraints.tcl \
-    RUN_LOG_NAME_STEM=7_constraints_$$mode MODE_SDC=$(CURDIR)/$(2) || exit 1; \
-done
-endef
 
 $(APERTURE)/modes.stamp: $(APERTURE)/finish.done FORCE
 	$(call stamp,$@,$(APERTURE_RESULTS)/6_final.odb $(APERTURE_RESULTS)/6_final.spef constraints/eqc_aperture.sdc \

@@ -102,10 +102,22 @@ Sign-off
 --------
 
 ``eqc_aperture_g11s`` SIGNOFF PASS (29 checks, whole run) and ``eqc_top_r3`` SIGNOFF PASS (29
-checks, 40 minutes, with ``--record``). Mutants at the top: 26 of 30 and 15 of 20, with one new
+checks, 40 minutes, with ``--record``). Their release runs (``--release``) then passed too, the
+top's with the record check comparing within 2% of the figures just recorded (20 of 20). Mutants at the top: 26 of 30 and 15 of 20, with one new
 survivor in the port (``reg_rdata`` bit 1 held at 0 while the port waits for a completion, which
 no bench within the interface can see; ``doc/verification.rst``). The project's checks with
 ``CHECK_VARIANT=r3`` passed 12 of 12 after the spare check's fix (11 of 12 before it).
+
+Rebuilds and hand-off
+---------------------
+
+A fresh clone of commit 511c034 built the partition of G11's base and revision 3's top again
+(``make GRADE=r3 top-gds``): the final DEFs, netlists, SPEF, the synthesized top and the
+partition's timing view have the sha256 of this run's, and the top's GDS differs in bytes with
+the same size. ``make handoff`` then wrote 68 views from commit c9e0ccf, building release 1.0's
+top and revision 2's ECO again, since the constraint comments had changed. Of release 1.1's
+manifest (``runs/c4.rst``), 22 of 25 files have the same sha256 and the three GDS the same size.
+``make ci`` passed 25 of 25 in that clone with an empty HOME, in 16.9 minutes.
 
 Not done here: release 1.3's ECO layout was not built or run again; the whole runs of the
 configurations of releases 1.0 to 1.3 were not made, only their crossing checks. DRC ran on 240

@@ -64,8 +64,12 @@ base that configuration fails (`make r3-crossings-unmended-fails`), and on the l
 `signoff/pending` for each.
 
 Run m1 (`runs/m1.rst`) built the partition of G11's base and revision 3's top from commit 1075dfe,
-and `eqc_aperture_g11s` and `eqc_top_r3` gave SIGNOFF PASS in whole runs, the top with `--record`.
-The project's checks passed 12 of 12 on revision 3's layout.
+and `eqc_aperture_g11s` and `eqc_top_r3` gave SIGNOFF PASS in whole runs, the top with `--record`,
+and again in their release runs (`--release`). The project's checks passed 12 of 12 on revision
+3's layout. A fresh clone of commit 511c034 built both again to the same DEFs, netlists, SPEF and
+timing views (the GDS equal in size), `make ci` passed 25 of 25 there with an empty HOME in 16.9
+minutes, and `make handoff` wrote all 68 views, `eqc_top_r3.*` among them. Later commits change
+documents and one make recipe of the hand-off's mode constraints.
 
 - **Closed:** every target of the specification on revision 3's top at 908 ps and every locked
   limit of `eqc_top_g11`, which `eqc_top_r3` includes unchanged; the crossing check with the
@@ -79,8 +83,9 @@ The project's checks passed 12 of 12 on revision 3's layout.
   would list any other flip-flop that the assertion reaches, but it verifies no single-stage
   capture (its synchroniser scheme needs two stages), so that entry stands on its reason and on
   the port bench. The bench models a fall in a setup window as either value on each flip-flop,
-  not as a value unknown into the next edge, at one `reg_clk` ratio and phase. Release runs
-  (`--release`) of release 1.4 were not made. DRC is sampled and one seed was run.
+  not as a value unknown into the next edge, at one `reg_clk` ratio and phase. One new mutant
+  survives at the top, in the port's read-data hold path, where the interface specifies nothing
+  (`doc/verification.rst`). DRC is sampled and one seed was run.
 
 | target | specification | base with spares | run | revision 3, release 1.4 | run |
 |---|---|---|---|---|---|
@@ -356,7 +361,7 @@ checks were run with the new declaration (run m1). The passes below were given u
 declaration. The layouts are frozen, and release 1.4's `eqc_top_r3` carries the mend.
 
 **Release 1.4: revision 3's top signed off.** `eqc_aperture_g11s` and `eqc_top_r3` give SIGNOFF
-PASS in their whole runs (run m1), the top with `--record`, and the project's checks pass 12 of 12
+PASS in their whole runs and their release runs (run m1), and the project's checks pass 12 of 12
 on revision 3's layout. The layout is built from commit 1075dfe.
 
 **Release 1.0: signed off at both levels.** The partition `eqc_aperture` gives SIGNOFF PASS in a

@@ -95,3 +95,4 @@ m1,2026-12-27,eqc_top_r3,sign-off (pass; whole run with --record; revision 3's t
 m1,2026-12-27,eqc_top eqc_top_e1 eqc_top_g11 eqc_top_g11s,crossings only (open; rst_n into u_core_state unlisted; rows in signoff/pending),,,,,,
 m1,2026-12-27,eqc_aperture_g11s eqc_top_r3,release runs (pass; --release; record 19 of 19 and 20 of 20),29.5,0,9.3,0,0,
 ci,2026-12-27,all,make ci in a fresh clone of 511c034 with an empty HOME (25 of 25; 16.9 min); the clone rebuilt revision 3's top to the same DEF netlist and SPEF,,,,,,
+ci,2026-12-27,all,make ci in a fresh clone of 53453f5 with an empty HOME (25 of 25; 16.4 min),,,,,,

@@ -68,8 +68,9 @@ and `eqc_aperture_g11s` and `eqc_top_r3` gave SIGNOFF PASS in whole runs, the to
 and again in their release runs (`--release`). The project's checks passed 12 of 12 on revision
 3's layout. A fresh clone of commit 511c034 built both again to the same DEFs, netlists, SPEF and
 timing views (the GDS equal in size), `make ci` passed 25 of 25 there with an empty HOME in 16.9
-minutes, and `make handoff` wrote all 68 views, `eqc_top_r3.*` among them. Later commits change
-documents and one make recipe of the hand-off's mode constraints.
+minutes, and `make handoff` wrote all 68 views, `eqc_top_r3.*` among them. `make ci` passed 25 of
+25 again in a fresh clone of commit 53453f5, the last change to a build input before this text, in
+16.4 minutes.
 
 - **Closed:** every target of the specification on revision 3's top at 908 ps and every locked
   limit of `eqc_top_g11`, which `eqc_top_r3` includes unchanged; the crossing check with the

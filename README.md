@@ -69,7 +69,7 @@ and again in their release runs (`--release`). The project's checks passed 12 of
 3's layout. A fresh clone of commit 511c034 built both again to the same DEFs, netlists, SPEF and
 timing views (the GDS equal in size), `make ci` passed 25 of 25 there with an empty HOME in 16.9
 minutes, and `make handoff` wrote all 68 views, `eqc_top_r3.*` among them. `make ci` passed 25 of
-25 again in a fresh clone of commit 53453f5, the last change to a build input before this text, in
+25 again in a fresh clone of commit 53453f5, which holds every change to a build input, in
 16.4 minutes.
 
 - **Closed:** every target of the specification on revision 3's top at 908 ps and every locked
